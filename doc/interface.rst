@@ -274,7 +274,7 @@ A packet is a head word with ``ring_in_head`` high, followed in the next cycle b
 
 A request with node equal to ``RING_NODE`` and response 0 is taken, and every other word is forwarded. The node answers each request it takes exactly once, with a head word that copies node, write, tag and address, sets response and status, and is followed by a data word for a read. It holds one request at a time: a request for the node that arrives while an earlier one is not yet answered is forwarded unchanged, so the requester sees it return and may send it again. Forwarded words are delayed by one ``clk_ring`` cycle, or by up to three while the node's two-word buffer holds words. The node starts a response only in a cycle in which the buffer is empty and the input slot is idle, so a response never splits or overwrites another packet.
 
-Register accesses cross into ``clk_core`` through a four-phase request and acknowledge. An access answers OK, RETRY (the resource found no free cycle within 64 cycles, so software should repeat it) or ERROR (an unmapped address, a write to a read-only register, the core in reset, or BIST running).
+Register accesses cross into ``clk_core`` through a four-phase request and acknowledge. An access answers OK, RETRY (the resource found no free cycle within 64 cycles, so software should repeat it) or ERROR (an unmapped address, a write to a read-only register, the core in reset, or BIST running). The response leaves the node at most 40 ``clk_ring`` cycles after the request's head word arrived. While ``rst_ring_n`` is asserted ``ring_out_valid`` is low and words at the input are dropped.
 
 Address map
 ~~~~~~~~~~~
@@ -313,7 +313,7 @@ Top registers
      - ``STATUS``
      - RO
      -
-     - 0 table initialized, 1 BIST running, 2 BIST done, 11:3 free throttle-queue entries
+     - 0 table initialized, 1 0, 2 BIST done, 11:3 free throttle-queue entries
    * - 0x002
      - ``HOLDOFF``
      - RW
@@ -555,12 +555,12 @@ The TAP has a 4-bit instruction register (capture value 0101) and these instruct
      - ``BYPASS``
      - 1 bit
 
-``trst_n`` and Test-Logic-Reset clear the start level. A rising start level, seen in ``clk_core``, starts March C- on all 43 macros at once. The level that the core sees when its reset ends is taken as already seen, so no reset alone starts BIST. While BIST runs, every functional unit is held as in reset except the configuration registers: events are not counted, credit words are 0, no report is taken, ``thr_valid`` is low and register accesses answer ERROR. At the end, done is set, the fail flags are held, the histograms and log banks are empty, the throttle queue is empty and the source table is initialized again. Done and the fail flags are cleared when the start level falls or the core is reset. Macro m is, in order: for partition p, m = 10p + l for the histogram of local port l and m = 10p + 8 + b for log bank b; then m = 40 and 41 for source-table banks 0 and 1 (even and odd source IDs) and m = 42 for the throttle queue.
+``trst_n`` and Test-Logic-Reset clear the start level. A rising start level, seen in ``clk_core``, starts March C- on all 43 macros at once. The level that the core sees when its reset ends is taken as already seen, so no reset alone starts BIST. While BIST runs, every functional unit is held as in reset except the configuration registers: events are not counted, credit words are 0, no report is taken, ``thr_valid`` is low and register accesses answer ERROR. At the end, done is set, the fail flags are held, the histograms and log banks are empty, the throttle queue is empty and the source table is initialized again. A run takes at most 24,000 core cycles, set by the 2,048-word macros, and the table initialization follows it. Done and the fail flags are cleared when the start level falls or the core is reset. Macro m is, in order: for partition p, m = 10p + l for the histogram of local port l and m = 10p + 8 + b for log bank b; then m = 40 and 41 for source-table banks 0 and 1 (even and odd source IDs) and m = 42 for the throttle queue.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through its own synchronizer. No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released through its own synchronizer. All three clocks must run while a reset is asserted. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,96 @@
+Genil-CMU design review
+=======================
+
+The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The register crossing used toggles. After a request, a core reset alone leaves the core copy of the toggle at 0 against 1 on the ring side. The access is replayed at release, and the next read returns the data of the previous one. A ring reset alone is the mirror case.
+     - high
+     - Four-phase request and acknowledge, idle at 0 after either reset. Each side sees the reset of the other, the ring side answers error while the core is in reset, and the core takes a request only after seeing it low since its reset.
+     - ``test=ring_resets``
+   * - R2
+     - BIST start crossed from ``tck`` as a toggle. A later core or test-port reset alone showed the synchronizer an edge and started March C- on all 43 macros under traffic, losing histogram writes and sending March data on the throttle stream.
+     - high
+     - The start is a level cleared by ``trst_n`` and Test-Logic-Reset, and the edge detector is loaded from the synchronizer during reset. While BIST runs the functional units behave as in reset.
+     - ``test=bist``
+   * - R3
+     - No reset reached the SRAM contents. The first decision on a source read an unwritten entry, the hold-off compare was unknown and ``thr_valid`` went X. Histogram words started unknown and stayed so.
+     - high
+     - Valid flops on the histogram words, cleared by reset, clear and the end of BIST. A 2,048-cycle source-table walk after each core reset and after BIST, with no report taken before it ends.
+     - four-state reset check (``make reset-check``)
+   * - R4
+     - The first limits gave every port 9 ns in ``shift``. A partition chain ends in a lockup latch that opens at 5 ns and crosses up to 430 um to the south pins. All 64 partition ``scan_out`` ports and ``tap_tdo`` failed by about 4 ns.
+     - high
+     - Scan pins, and ``tap_tdo`` in ``shift``, get 4 ns. The 9 ns figure stays with the test port on the 20 ns ``tck``.
+     - sign-off timing in ``shift`` at both levels, and flat timing
+   * - R5
+     - With ``thr_ready`` held low, the stop reached the aggregator only at the grant. Decisions already past their table read wrote lowered rates and then found no queue entry. Their sources were not told, and the hold-off blocked the next decision.
+     - high
+     - A free-entry count reserves a queue entry at the decision and releases it when the message leaves. The aggregator and the sweep take nothing while the count is zero.
+     - ``test=throttle_full``
+   * - R6
+     - A partition offering one report a cycle round-robin and a top taking one every two cycles round-robin beat together. With two congested ports in a partition only one was ever taken, and with all 32 congested only four ports reached the table.
+     - high
+     - ``sum_rpt_ready`` with a 2-entry skid per partition. The partition holds its report and moves its pointer only when the report is taken.
+     - ``test=reports``
+   * - R7
+     - Under sustained traffic a histogram clear never got a write slot and a readout with three interleaved classes never got a read slot. Because the register bus carries one access at a time, all ring accesses waited behind it.
+     - high
+     - Clear through the valid flops with no write slot. Readout in a free read slot, with a retry answer after 64 cycles without one.
+     - ``test=hist_readout``
+   * - R8
+     - An average kept in whole entries stops up to 2^w short of a steady sample. With w = 4, an on threshold of 100 and a steady depth of 110, it stopped at 95 and the queue was never flagged.
+     - medium
+     - Keep w fraction bits in the accumulator and compare acc >> w.
+     - ``test=estimator``
+   * - R9
+     - The plan claimed the credit word changes at the next cycle after the bucket is clamped. At a rate below one unit a cycle the first changed word can come about 24 edges after the sample.
+     - medium
+     - The figure is the edge at which the new rate is in force in the pacer. The bench checks each word against the model and measures from a rate of at least one unit a cycle.
+     - ``test=credit_latency``
+   * - R10
+     - Eight 33.6 um histogram macros need 269 um beside their ports, against a 210 um edge.
+     - high
+     - Two staggered columns of four, each macro within about one band of its port, pins facing the histogram logic.
+     - floorplan script check and placed timing of the accumulate loop
+   * - R11
+     - The locked partition ceiling of 144,000 cells admits a partition that sign-off on this machine cannot run (about 110,000 synthesized cells).
+     - medium
+     - No change to the ceiling, which is twice the estimate. The plan states the machine limit, and a partition over it at 3 queues takes ``QUEUES_PER_PORT`` below its range.
+     - synthesis cell count in runs/
+   * - S1
+     - A report suppressed by the hold-off kept its reserved throttle-queue entry. After 256 suppressed reports no report was ever taken again.
+     - high
+     - The entry is returned when the hold-off suppresses the message.
+     - ``test=throttle_full``, more than 256 suppressed reports followed by a message
+   * - S2
+     - A two-word read response was inserted into a one-word idle gap on the ring and corrupted the packet of another node.
+     - high
+     - A two-word buffer in the forwarding path. A response starts only when the buffer is empty and the input slot is idle.
+     - ``test=ring_resets`` and its ring traffic
+   * - S3
+     - With reports three cycles apart, a source-table read and a write-back met on one single-port bank.
+     - high
+     - Reads start only in even cycles and write-backs only in odd cycles, with an odd read-to-write distance, for decisions and the sweep alike.
+     - ``test=reports`` with varied gaps
+   * - S4
+     - A histogram clear under back-to-back hits on one bin was undone by the forwarded total of the events before it.
+     - medium
+     - A clear cancels the writes of events already in the pipeline, and forwarded values from them count as zero.
+     - ``test=hist_readout``, clears during back-to-back hits
+   * - I1
+     - The partition register bus returned only data, so a retry or error answer could not be told apart from a read value.
+     - medium
+     - ``reg_rsp_status[1:0]`` added to the partition register bus (ok, retry, error).
+     - ``test=hist_readout`` and ``test=ring_resets``
+
+The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split (0.4% partition and 2.0% top) could not be checked by reading, because the technology LEF has no layer resistance. It is checked on the first power grid.

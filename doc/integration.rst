@@ -1,0 +1,179 @@
+Genil-CMU integration notes
+===========================
+
+Genil-CMU is delivered as one hard block (``genil_cmu``) that contains four copies of the hardened partition ``cmu_partition``. The chip connects it to the 32 switch ports, the throttle receiver on the management port, the register ring and the chip test controller. The ports, registers and formats are specified in *Genil-CMU interface*, and the port budgets are in *Genil-CMU plan*, section "Timing".
+
+Instantiation
+-------------
+
+The block has two parameters. Both are fixed when the top is synthesized, so the delivered netlist and GDS carry the values that the build was given. We need the chip values before the final build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - width
+     - default
+     - meaning
+   * - ``RING_NODE``
+     - 6
+     - 5
+     - node number of the block on the register ring
+   * - ``IDCODE_MANUFACTURER``
+     - 11
+     - 0
+     - JEDEC manufacturer code placed in IDCODE bits 11:1 (continuation count in the upper four bits, identity code without parity in the lower seven)
+
+``RING_NODE`` must differ from every other node on the ring. The default ``IDCODE_MANUFACTURER`` of 0 is a placeholder and must be replaced with the code of the chip vendor. IEEE 1149.1 does not allow 0x7F in the lower seven bits.
+
+.. code-block:: systemverilog
+
+   genil_cmu #(
+     .RING_NODE           (6'd5),
+     .IDCODE_MANUFACTURER (11'h000)
+   ) u_cmu (
+     .clk_core       (core_clock),
+     .rst_core_n     (core_reset_n),
+     .clk_ring       (ring_clock),
+     .rst_ring_n     (ring_reset_n),
+     .port_evt_valid (port_event_valid),
+     .port_evt_data  (port_event_data),
+     .port_credit    (port_credit),
+     .thr_valid      (throttle_valid),
+     .thr_ready      (throttle_ready),
+     .thr_data       (throttle_data),
+     .ring_in_valid  (ring_upstream_valid),
+     .ring_in_head   (ring_upstream_head),
+     .ring_in_data   (ring_upstream_data),
+     .ring_out_valid (ring_downstream_valid),
+     .ring_out_head  (ring_downstream_head),
+     .ring_out_data  (ring_downstream_data),
+     .tck            (tap_clock),
+     .trst_n         (tap_reset_n),
+     .tap_tms        (tap_mode_select),
+     .tap_tdi        (tap_data_in),
+     .tap_tdo        (tap_data_out),
+     .scan_in        (scan_in),
+     .scan_out       (scan_out),
+     .scan_en        (scan_enable),
+     .test_mode      (test_mode)
+   );
+
+In functional operation ``scan_en`` and ``test_mode`` must be held low. The event bus has no back-pressure, and ``thr_ready`` may be held low for any time without a message being lost.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reset
+   * - ``clk_core``
+     - 709 ps
+     - ``rst_core_n``
+   * - ``clk_ring``
+     - 4 ns
+     - ``rst_ring_n``
+   * - ``tck``
+     - 20 ns
+     - ``trst_n``
+
+The three clocks need no phase or frequency relation to each other. The clock and reset pins of ``clk_core`` and ``clk_ring`` are on the north edge at the spine, and ``tck`` and ``trst_n`` are on the south edge with the test port.
+
+The resets are asserted asynchronously and released inside the block through synchronizers. They may therefore come from any source. Logic behind the synchronizers resets synchronously. The clocks must therefore run while a reset is asserted, and each reset must stay asserted for at least its minimum length (*Genil-CMU interface*, section "Resets"). We use this order at power-up:
+
+#. Assert all three resets and start the clocks.
+#. Hold the resets for at least their minimum lengths, counted with the clocks running.
+#. Release them in any order. The crossings inside the block do not depend on the order.
+#. Wait for the source-table initialization to end (bit 0 of ``STATUS``) before expecting throttle messages.
+#. Configure thresholds, rates and the log over the ring. A register access may be sent in the first ``clk_ring`` cycle after release.
+
+Each reset may also be applied alone at any later time, with the effects given in the interface. Note that a core reset also clears the configuration registers, and software must configure the block again afterwards.
+
+Scan and test
+-------------
+
+``scan_in[71:0]`` and ``scan_out[71:0]`` carry 72 chains. Chains 16p to 16p+15 run through partition p and chains 64 to 71 through the top. The chain lengths and the order of flops along each chain are part of the test description that comes with the hand-off, and are measured when the chains are stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - ``clk_core``, ``clk_ring`` and ``tck`` driven from one tester clock at 10 ns
+   * - capture
+     - 1
+     - 0
+     - functional clocks at full rate
+   * - functional, BIST, test port
+     - 0
+     - 0
+     - functional clocks
+
+In shift the scan pins are timed with 4 ns of input and output delay, and the tester should strobe ``scan_out`` late in the 10 ns cycle. Each partition chain ends in a lockup latch, and ``tap_tdo`` also changes on the falling edge. ``test_mode`` bypasses the reset synchronizers and holds the test-port reset inactive, which keeps the internal resets under the control of the chains during scan test.
+
+Memory BIST runs March C- on all 43 macros and is started and read through the test port with the ``BIST_CTRL`` and ``BIST_STATUS`` instructions. The block holds no boundary-scan cells, which belong to the pads of the chip. Its TAP is connected into the chip test controller like any other IEEE 1149.1 TAP.
+
+Physical integration
+--------------------
+
+The estimated outline is about 320 x 430 um. The delivered GDS gives the final outline once the partition outline has been set from its first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ports 0 to 15, south to north
+   * - east
+     - ports 16 to 31, south to north
+   * - north
+     - throttle stream, register ring, ``clk_core``, ``rst_core_n``, ``clk_ring``, ``rst_ring_n``
+   * - south
+     - test port, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+
+Port pins of the event and credit buses sit in front of the partition that serves them. Port buffers stand in a narrow strip between the block edge and the partition, and the chip should bring each port bus straight to its pins.
+
+The block routes signals on M1 to M7. M8 and M9 carry only power. Over each partition a third of the M6 tracks, in evenly spaced horizontal bands, are left free for the switch crossbar wiring that crosses the block. The partition LEF abstract shows the bands free, and their positions are read from it. The chip may route over the block in these bands and nowhere else on M1 to M7.
+
+The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which land on its M9 straps. The supply is the kit's nominal 0.7 V, signed off at 0.63 V for setup and 0.77 V for hold. The IR analysis treats the bumps as ideal sources. Any drop in the package and in the bumps themselves is outside the budget of the block.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from a clean checkout, from the routed database of the last full build. The README records whether that build signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - use
+   * - GDS
+     - top, with the partitions merged in, and the partition alone
+     - chip layout
+   * - LEF abstract
+     - partition
+     - placement and routing over the partition, with the reserved M6 bands free and the supply pins on M6
+   * - Liberty
+     - each level, one per sign-off corner
+     - chip timing
+   * - netlist
+     - each level, routed, with scan
+     - gate-level simulation and equivalence
+   * - SPEF
+     - each level
+     - flat timing across the hierarchy
+   * - SDC
+     - each level, one per mode
+     - constraints behind the Liberty views and for flat timing
+
+The SRAM models in the kit are typical only. Timing of paths through a macro in the Liberty views is therefore an estimate at every corner.

@@ -1,0 +1,359 @@
+Genil-CMU plan
+==============
+
+Genil-CMU is the telemetry and congestion management unit of a 32-port CXL switch, built in ASAP7 for a 1.41 GHz core clock. Every core cycle each port may hand us a 64-bit event. We bin its latency into a per-port histogram, track the depth of its queues with moving averages and hysteresis detectors, and pace the port with a 16-bit credit word. Partitions report congested sources to the top, which adds up congestion across all 32 ports, keeps rate state for 4,096 sources and sends throttle messages back to them. Software configures and reads the block over the register ring of the chip, and production test uses full scan, memory BIST on all 43 macros and an IEEE 1149.1 test port.
+
+Ports, registers, formats and the outcomes seen at the pins are specified in *Genil-CMU interface*.
+
+Partition
+---------
+
+The block is four copies of one hardened partition (``cmu_partition``, instances ``u_part0`` to ``u_part3``) around a top-level spine (``genil_cmu``). Partition p serves ports 8p to 8p+7 and runs on ``clk_core`` alone. Sizes that depend on the number of tracked queues per port come from ``QUEUES_PER_PORT`` in ``cmu_pkg``.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+The units below are listed from the port side inwards. Each is a module of its own, and each SRAM, clock gate and synchronizer sits behind a wrapper. The SRAM wrapper also holds the BIST engine's multiplexer.
+
+- **Ingest.** Registers each port's event at the pin and fans its fields out to the histogram, the estimators and the report logic. Events that arrive in reset or during BIST are dropped here.
+- **Histogram**, one per port, beside a 128x64 two-port SRAM (``fakeregfile_128x64``). It is a three-stage read-modify-write pipeline:
+
+  1. Compute the bin and compare the address with the two words in flight.
+  2. Read the SRAM, select the SRAM word or a forwarded one, and add one to the count and the latency to the sum.
+  3. Write the word back.
+
+  The adder output feeds back to the adder input, which lets back-to-back hits on one bin take one cycle each. Each word has a valid flop (128 per port). Reset, a clear and the end of BIST clear the flops, and a word whose flop is clear reads as zero. Neither initialization nor a clear needs a write slot. A clear also cancels the writes of events already in the pipeline, and a forwarded value from such an event counts as zero (S4). Register readout borrows the read port in a cycle that the pipeline does not need, and answers retry after 64 cycles without one.
+- **Depth estimators and detectors**, ``QUEUES_PER_PORT`` per port. Each sample updates the average of the queue that its class maps to. The accumulator keeps w fraction bits, because an average kept in whole entries stops up to 2^w short of a steady sample (R8). The detector compares the average with separate on and off thresholds for each of its two levels.
+- **Credit pacers**, one token bucket per tracked queue. The refill rate is looked up from the level of the queue and the global level of the classes mapped to it. The bucket is clamped in the same cycle, and a new rate is in force at the next edge.
+- **Summary and reports.** A weighted count of congested queues per class goes to the top each cycle from an output register. The partition offers one report at a time, holds it until ``sum_rpt_ready``, and moves its round-robin pointer over ports only when the report is taken. Two round-robins beating against each other would otherwise starve ports (R6).
+- **Occupancy log.** Two 256x64 single-port SRAMs (``fakeram_256x64``) filled alternately, with the frozen bank kept for readout until software releases it.
+- **Registers** on the partition's register bus from the top. One access is outstanding at a time, and each request is answered once.
+- **Memory BIST** engines for the ten macros of the partition, both ports of the two-port ones, started by ``bist_run``.
+
+Top units
+~~~~~~~~~
+
+- **Ring node** on ``clk_ring``. It takes packets addressed to it and forwards the rest with one cycle of delay. A read response is two words, and the ring may have only a one-word gap. Forwarded words therefore pass through a two-word buffer. A response starts only when that buffer is empty and the input slot is idle (S2).
+- **Register crossing** between ``clk_ring`` and ``clk_core``. It uses a four-phase request and acknowledge, each through a two-flop synchronizer, with address, data and status held stable while their strobe is high. Both sides are idle at 0 after either reset. Each side also sees the reset of the other side through a synchronizer. The ring side drops its request and answers error while the core is in reset, and the core takes a request only after it has seen the request low since its reset ended. We do not use a toggle scheme, because a reset of one side alone would replay or invent a transfer (R1).
+- **Register fabric** on ``clk_core``. It decodes the top registers and drives the four partitions' register buses through one pipeline stage. Responses carry ``reg_rsp_status`` (ok, retry, error), since a retry or error could not otherwise be told apart from data.
+- **Aggregator.** It adds the four partitions' per-class counts, applies the three threshold pairs and returns the global level to all four partitions. Each partition has a 2-entry skid for its reports. The aggregator takes at most one report every two cycles, round-robin over partitions, and only while a throttle-queue entry is free. Taking a report is the congestion decision, and it reserves a queue entry at once (R5).
+- **Source table.** 4,096 entries of 39 bits in two single-port 2048x39 SRAMs (``fakeram7_2048x39``), banked by source ID bit 0. Decisions, register reads and the sweep share one read-modify-write pipeline. An entry still in flight is forwarded to a later operation on the same source. Reads start only in even cycles and write-backs only in odd cycles, and the read-to-write distance is odd. A read and a write-back then cannot meet on one bank (S3). When the hold-off suppresses a decision, its reserved queue entry is returned at once (S1). After each core reset and after BIST an initialization walk writes both banks in parallel for 2,048 cycles, and no report is taken and the sweep does not run until it ends.
+- **Throttle queue.** A 256x128 single-port SRAM (``fakeram_256x128``) used as a FIFO. Write and read take alternate cycles, with a flop stage on each side. A message bypasses the SRAM when the queue is empty. A 2-entry output buffer keeps ``thr_ready`` on a few flops. The free-entry count is decremented at the decision and incremented when a message leaves or a suppressed decision returns its entry. A decision past its table read therefore holds an entry, and holding ``thr_ready`` low drops no message.
+- **Test port.** An IEEE 1149.1 TAP on ``tck`` with instruction, bypass, IDCODE, BIST control and BIST status registers. Boundary-scan cells belong to the pads of the chip and are not in this block.
+- **BIST sequencer** on ``clk_core``. It starts all engines at once, including those of the three top macros, and gathers done and fail flags. The start is a level in a test-port data register, synchronized into ``clk_core``. The sequencer starts on its rising edge, and the edge detector is loaded from the synchronizer during reset. No reset alone can then start BIST (R2). While BIST runs, the functional units behave as in reset. The end of BIST clears the histogram valid flops, empties the log banks and the throttle queue, and starts the source-table walk.
+- **Reset synchronizers**, one per reset, with asynchronous assertion and synchronous release, bypassed by ``test_mode``. The core reset reaches the partitions through registered stages.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 709 ps (1.4104 GHz, the nearest picosecond at or above 1.41 GHz)
+     - partitions, register fabric, aggregator, source table, throttle queue, BIST
+   * - ``clk_ring``
+     - 4 ns
+     - ring node and the ring side of the register crossing
+   * - ``tck``
+     - 20 ns
+     - test port
+
+The three clocks are asynchronous to each other in every mode except ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - levels
+     - clocks
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - both
+     - all at their own periods
+     - 0
+     - 0
+   * - ``shift``
+     - both
+     - all three at 10 ns from one tester clock
+     - 1
+     - 1
+   * - ``capture``
+     - both
+     - functional periods
+     - 0
+     - 1
+   * - ``mbist``
+     - both
+     - functional periods, March C- running on every macro
+     - 0
+     - 0
+   * - ``tap``
+     - top
+     - functional periods, test-port accesses to the BIST registers
+     - 0
+     - 0
+
+Because all clocks share one source in ``shift``, the lockup paths between domains are timed there.
+
+Resets
+------
+
+There are three resets, one per clock domain: ``rst_core_n``, ``rst_ring_n`` and ``trst_n``. All are active low and asynchronous at the top pins. All logic after the synchronizers uses synchronous reset, because the ASAP7 scan flops have no asynchronous one. The clocks must therefore run while a reset is asserted. A reset of one domain leaves the other two running, and the crossings keep every transfer whole.
+
+- **Core reset alone.** Every core-side unit returns to its reset state, including the configuration registers, the four partitions and the BIST sequencer. Histogram valid flops are cleared, the throttle queue is emptied and the credit words are 0. Events are dropped and no report is taken. The ring side sees the reset through its synchronizer, drops a request in flight and answers error until the core is out of reset. After release the source table runs its 2,048-cycle walk, and the first report is taken only after it ends.
+- **Ring reset alone.** The ring node and the ring side of the crossing go idle. A request that the core has already taken completes once on the core side, and its response is discarded. The core sees the ring reset through its synchronizer and takes no new request until the ring side has been idle since. Core function continues.
+- **Test-port reset alone.** The TAP goes to Test-Logic-Reset and the BIST start level is cleared. A BIST run in progress completes, and its status is cleared because the start level is then low. Core and ring function continue.
+
+No port accepts a transfer while the logic behind it is in reset. The event ports drop events, the throttle stream holds ``thr_valid`` low, the ring side answers error for core registers, and the partition register buses are idle because the fabric is in the same reset.
+
+Each reset's minimum length is counted in the slowest clock that must see it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - slowest affected clock
+     - what must be cleared
+     - minimum
+   * - ``rst_core_n``
+     - ``clk_ring``
+     - the ring side's two-flop synchronizer of the core reset (up to 3 cycles to be seen), plus one cycle so a pulse cannot fall between two samples. The core synchronizer and the registered stages to the partitions take a few core cycles, well inside this.
+     - 4 ``clk_ring`` cycles (16 ns)
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - the ring synchronizer, the node's two-word buffer and the ring side of the handshake. The core synchronizer sees it within 3 core cycles.
+     - 4 ``clk_ring`` cycles (16 ns)
+   * - ``trst_n``
+     - ``tck``
+     - the TAP flops (cleared at once) and its release synchronizer. The core sees the start level fall within 3 core cycles.
+     - 2 ``tck`` cycles (40 ns)
+
+The test port reads BIST done through a level synchronizer, which needs no pulse, so ``tck`` does not set the length of the core reset. The resets may be released in any order. The testbench applies each reset at these lengths alone and together, from a random start state, in each cycle of a register transfer and in mid-traffic, followed by an access in the first cycle after release.
+
+Latency budgets
+---------------
+
+A depth sample must change the credit pacing within 12 core cycles. We count clock edges from the sample at the partition pin to the edge at which the new rate is in force in the pacer. At a rate below one unit a cycle the word itself may change only later (R9). The bench therefore measures from a rate of at least one unit a cycle, where the word changes at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - 1
+     - partition
+     - ingest register
+   * - 2
+     - partition
+     - average updated
+   * - 3
+     - partition
+     - detector level
+   * - 4
+     - partition
+     - per-class count, output register
+   * - 5
+     - top
+     - input register
+   * - 6
+     - top
+     - sum and compare, global level output register
+   * - 7
+     - partition
+     - global level input register
+   * - 8
+     - partition
+     - rate chosen, bucket clamped
+   * - 9
+     - partition
+     - credit word output register
+
+The pipeline uses 9 of the 12 cycles, which leaves three for wire stages across the spine. The loop crosses the partition boundary twice, and both crossings are registered on each side.
+
+A congestion decision must reach the pins as a throttle message within 16 cycles, with the queue empty and ``thr_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 1
+     - grant in the aggregator
+   * - 2
+     - address at the table macro
+   * - 3
+     - read data registered beside the macro
+   * - 4
+     - hold-off and new rate computed
+   * - 5
+     - write-back and message register
+   * - 6
+     - queue bypass to the output buffer
+
+This uses 6 of the 16 cycles. The remaining ten are for wire stages beside the 167 um tall table macros. The bench figure is counted from the report's first cycle at the partition boundary, so the top's input stage and any wait for the next even read cycle also fall inside the 16. Both figures are measured by the testbench (``depth_to_credit_cycles`` and ``decision_to_message_cycles``). So is the throughput of 32 events a cycle, one per port, in the sustained-workload run (``events_per_cycle``).
+
+Floorplan
+---------
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition outline is estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - 72,000 cells at about 0.15 um2
+     - 10,800 um2
+   * - plus 15% for the clock tree and repair
+     - 12,420 um2
+   * - eight 128x64 macros (8.36 x 33.6 um) and two 256x64 macros (16.72 x 42.0 um)
+     - 3,650 um2
+   * - placed area
+     - 16,070 um2
+   * - outline at 62% utilization
+     - about 26,000 um2
+
+At 1.7:1 that gives about 124 x 210 um, with the long edges vertical. These figures are estimates. The outline will be replaced by one set from the measured cell area of the first placement.
+
+Partition layout
+~~~~~~~~~~~~~~~~
+
+The partition is drawn as placed on the west, with the long edges vertical:
+
+- Port buses are on the west (outer) long edge, local port 0 at the south end, about 26 um a port. The 648 port pins use about 15% of the M4 tracks of a 210 um edge.
+- Eight 33.6 um histogram macros need 269 um and do not fit in one 210 um column (R10). They stand in two staggered columns of four, at a pitch of two port bands, each macro within about one band of its port. Their pins (all on the macro's left edge, M4) face the histogram logic in the channel to their west.
+- The estimators and pacers fill the middle. The two log SRAMs and the register block are near the inner edge.
+- The east (inner) long edge carries the summaries, global level, register bus, BIST and test signals, with the clock at its middle.
+
+The partition routes on M1 to M6. A third of its M6 tracks, in evenly spaced horizontal bands, are kept free for the switch crossbar wiring that crosses the block, and the abstract of the partition shows them free. The band positions are set by the floorplan script.
+
+Top layout
+~~~~~~~~~~
+
+- The partitions take the corners: ``u_part0`` south-west and ``u_part1`` north-west, placed R0, and ``u_part2`` south-east and ``u_part3`` north-east, placed MY so that their port edge faces east.
+- The spine between them holds the top logic and its three macros. The throttle queue and ring node are at the north end, the aggregator and source table at the centre, and the test port, BIST sequencer and scan pins at the south end.
+- Channels are plain and at most 12 um wide. Port buffers stand in a narrow strip between the die edge and each partition's outer edge.
+- Ports 0 to 15 enter on the west edge and 16 to 31 on the east, south to north. Each of these edges carries 1,296 port pins, about 15% of the M4 tracks of 430 um. The throttle stream, ring, clocks and resets are on the north edge, and the test port and scan pins on the south edge.
+- The top routes on M1 to M7 and never uses the reserved M6 bands over a partition. M8 and M9 carry power only.
+
+The estimated die is about 320 x 430 um. Two partition heights and one channel give the height. Two partition widths take 248 um of the width, which leaves about 72 um for the spine, the two channels beside it and the port-buffer strips. The die outline follows once the partition outline has been measured.
+
+Power
+-----
+
+The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which are the sign-off sources on M9. M8 and M9 carry only power. The partition grid is M1 and M2 rails, M5 straps and M6 straps outside the reserved bands, and those M6 straps are its supply pins. The top reaches them from M8 through via stacks.
+
+The limit is 3% static drop per rail at 1.25 times the workload's power. Static drop scales with current, which makes this 2.4% at the power of the workload itself (16.8 mV of the 0.7 V supply). The current of a partition passes through the M9 and M8 straps of the top before it reaches the partition pins. The drop at a partition cell is therefore the top drop at that pin plus the drop inside the partition. The budget is split between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+   * - partition, from ideal sources at its pins
+     - 0.4%
+     - 2.8 mV
+   * - top, with the partitions as loads
+     - 2.0%
+     - 14.0 mV
+
+The workload is whichever draws more, the sustained 32-port traffic or all BIST running at once, and the sign-off power analysis uses the activity of that testbench run. The SRAM powers of the specification are added to each macro (2.0 mW per 128x64, 2.5 mW per 256x64, 3.5 mW per 256x128 and 4.0 mW per 2048x39), which is 21 mW per partition and 11.5 mW at the top. Which workload is heavier, and the drops themselves, are to be measured by the sign-off power and IR analysis. The split could not be checked by hand, because the technology LEF of the kit gives no layer resistance.
+
+Timing
+------
+
+- Setup is closed at SS (0.63 V, 100 C) with 5% OCV and 21 ps uncertainty. Hold is closed at FF (0.77 V, 0 C) and TT with 8 ps uncertainty.
+- The SRAM models are typical only, so the slack of any path through a macro is an estimate at the slow and fast corners, sign-off included.
+- Top-level figures taken with the partition abstract and its timing model are estimates until flat timing with the extracted parasitics of both levels confirms them.
+- SLVT cells are at most 35% of the cells of each level, and LVT is free. The flow counts the share after each stage.
+- Full clock gating uses ``ICGx1`` wrappers, whose test enable is ``scan_en``.
+
+Top port budgets are input and output delays against the mean clock arrival, with minimum delay 0, a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - port events and credit pacing
+     - ``clk_core``
+     - 355 ps (the ports sit across the die)
+   * - throttle stream
+     - ``clk_core``
+     - 284 ps (management port adjacent)
+   * - register ring
+     - ``clk_ring``
+     - 1.6 ns
+   * - test port
+     - ``tck``
+     - 9 ns
+   * - scan pins, and ``tap_tdo`` in ``shift``
+     - shift clock
+     - 4 ns
+
+The scan pins get 4 ns rather than the 9 ns of the test port because a partition chain ends in a lockup latch that opens at the falling edge (5 ns) and then crosses up to 430 um to the south pins (R4). The port budgets of a partition are derived from the top budgets and the wire delay of the spine, so that flat timing closes. They are set in the partition's configuration after the first top placement measures that delay.
+
+Every crossing between asynchronous clocks uses one of these schemes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+     - bound
+   * - register request, ``clk_ring`` to ``clk_core``
+     - four-phase request through a two-flop synchronizer, with address and write data held while it is high
+     - held data reaches the core flops within one ``clk_core`` period
+   * - register acknowledge, ``clk_core`` to ``clk_ring``
+     - acknowledge through a two-flop synchronizer, with read data and status held while it is high
+     - held data reaches the ring flops within one ``clk_ring`` period
+   * - each side's view of the other's reset
+     - two-flop synchronizer
+     - one period of the receiving clock
+   * - BIST start, ``tck`` to ``clk_core``
+     - level through a two-flop synchronizer and edge detector
+     - one ``clk_core`` period
+   * - BIST status, ``clk_core`` to ``tck``
+     - done through a two-flop synchronizer, with fail flags held once done is set
+     - one ``tck`` period
+   * - reset release, each domain
+     - reset synchronizer, asynchronous assert and synchronous release
+     - one period of its clock
+
+Each bound is a maximum delay on the crossing path with the clock skew left out. A synchronizer takes at least one full receiving period before its output changes, so held data settles first.
+
+Test
+----
+
+Scan
+~~~~
+
+The design is fully scanned. The reset synchronizers and the asynchronous-reset flops of the TAP get a scan multiplexer in front of a plain flop, with their reset held inactive by ``test_mode``.
+
+- Each partition has 16 chains and the top has 8, 72 in all. Chains 16p to 16p+15 belong to partition p and chains 64 to 71 to the top.
+- Chains are ordered by placement after the first global placement, and their lengths at each level differ by at most 2%. The lengths are to be measured when the chains are stitched.
+- Each partition chain ends in a lockup latch before its ``scan_out``. A top chain gets a lockup latch at each change of clock domain.
+- A shift simulation passes a pattern through every chain of the final netlist.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs on all 43 macros at once: 32 histogram macros (both ports), 8 log macros, the two source-table banks and the throttle queue. It is started and read through the test port. The engines of each partition are started by ``bist_run`` and return ``bist_done`` and ten fail flags, which the sequencer gathers into the 43 flags of the status register. The BIST simulation runs on the final netlists. The test port has four instructions (``IDCODE``, ``BIST_CTRL``, ``BIST_STATUS`` and ``BYPASS``), whose codes and the status layout are given in *Genil-CMU interface*, section "Test port".
+
+Size
+----
+
+The requirements give about 72,000 cells per partition and about 32,000 for the logic of the top, 320,000 in all. ``QUEUES_PER_PORT`` is planned at 8 and accepted from 3 to 8. At 3 the total drops by about a third and event throughput is unchanged. The locked cell ceilings are twice the estimates (144,000 per partition and 64,000 for the top).
+
+Sign-off on this machine fits about 110,000 synthesized cells in one ASAP7 level, which is below the partition ceiling (R11). The first synthesis measures the cell count, recorded in runs/, and we set ``QUEUES_PER_PORT`` within 3 to 8 to come nearest to the estimate. A partition still above 110,000 cells at 3 queues takes the parameter below its range, as the requirements allow. The value in use is readable in the ``ID`` register.
