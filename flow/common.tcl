@@ -1,0 +1,94 @@
+set design $::env(DESIGN_TOP)
+set stage_dir $::env(STAGE_DIR)
+
+# VIEWS
+proc read_views {corner} {
+  set corner [string toupper $corner]
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)] {
+    read_liberty $lib
+  }
+}
+
+# CONSTRAINTS AND WIRES
+# Clock wires are estimated on M5, where the tree is routed, instead of the kit's mean of all layers.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
+  read_sdc $sdc
+  source $::env(PLATFORM)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE)
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# STAGE FIGURES
+proc write_summary {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set flops 0
+  set scan_flops 0
+  set physical 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+      continue
+    }
+    if {[$master getType] ne "CORE"} {
+      incr physical
+      continue
+    }
+    set name [$master getName]
+    incr cells
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+    if {[string match DFF* $name]} {
+      incr flops
+    } elseif {[string match SDF* $name]} {
+      incr scan_flops
+    }
+  }
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+
+  set out [open $::stage_dir/$stage.summary w]
+  puts $out "stage $stage"
+  puts $out [format "die_width_um %.3f" [expr {double([$die dx]) / $dbu}]]
+  puts $out [format "die_height_um %.3f" [expr {double([$die dy]) / $dbu}]]
+  puts $out "cells $cells"
+  puts $out "physical_cells $physical"
+  puts $out "flops $flops"
+  puts $out "scan_flops $scan_flops"
+  puts $out [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+  puts $out [format "cell_area_um2 %.1f" $cell_area]
+  puts $out [format "macro_area_um2 %.1f" $macro_area]
+  puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  if {[llength [all_clocks]] > 0} {
+    puts $out [format "setup_wns_ps %.1f" [expr {min(0.0, [worst_slack -max])}]]
+    puts $out [format "setup_worst_slack_ps %.1f" [worst_slack -max]]
+    puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+  }
+  close $out
+}
+
+proc save_stage {stage} {
+  write_db $::stage_dir/$stage.odb
+  write_def $::stage_dir/$stage.def
+  write_summary $stage
+}

@@ -1,0 +1,160 @@
+source flow/common.tcl
+source flow/scan_swap.tcl
+source flow/bands.tcl
+
+read_views ss
+read_verilog $stage_dir/synth.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# The core holds the synthesized cells, grown by their scan twins and by a share for the clock
+# tree and repair, and the macros, at the planned utilization. Width and height are rounded up to
+# the grid of sites and M5 tracks (0.432 um) and of rows, M4 and M6 tracks (4.32 um). Macros
+# stand on the grid of rows and M4 tracks (2.16 um), so that their pins are on track.
+set utilization 0.62
+set aspect 1.7
+set tree_and_repair 0.15
+
+set cell_area 0.0
+set scan_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set scan_area [expr {$scan_area + [master_area [$db findMaster $twin]] - [master_area $master]}]
+  }
+}
+set core_area [expr {(($cell_area + $scan_area) * (1 + $tree_and_repair) + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $aspect) / 0.432) * 0.432}]
+set core_height [expr {ceil($aspect * $core_width / 4.32) * 4.32}]
+puts [format "outline: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+  $cell_area $scan_area $macro_area $core_width $core_height]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height] -site $::env(SITE)
+source $::env(PLATFORM)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# HISTOGRAM MACROS
+# One macro for each port, taken in the order of their names, which follows the port. Even ports
+# stand in the outer column and odd ports in the inner one, each centred on its port band as far
+# as the core and its neighbours in the column allow. Pins face west to the histogram logic. Each channel west of a column is
+# wide enough that its rows, less the halo, keep the 14 um that a tap needs.
+set halo 2.0
+set port_band [expr {$core_height / 8}]
+set outer_channel 16.416
+set column_gap 18.144
+
+set histograms {}
+set logs {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 { lappend histograms [$inst getName] }
+    fakeram_256x64 { lappend logs [$inst getName] }
+  }
+}
+set histograms [lsort -dictionary $histograms]
+set logs [lsort -dictionary $logs]
+if {[llength $histograms] != 8 || [llength $logs] != 2} {
+  error "floorplan: expected 8 histogram and 2 log macros, found [llength $histograms] and [llength $logs]"
+}
+
+set histogram_master [$db findMaster fakeregfile_128x64]
+set macro_width [expr {double([$histogram_master getWidth]) / $dbu}]
+set macro_height [expr {double([$histogram_master getHeight]) / $dbu}]
+set columns [list $outer_channel [expr {ceil(($outer_channel + $macro_width + $column_gap) / 0.432) * 0.432}]]
+set spacing [expr {2 * $halo}]
+set port 0
+foreach name $histograms {
+  set wanted($port) [expr {($port + 0.5) * $port_band - $macro_height / 2}]
+  incr port
+}
+foreach column {0 1} {
+  set ports {}
+  for {set port $column} {$port < 8} {incr port 2} {
+    lappend ports $port
+  }
+  set floor 0.0
+  foreach port $ports {
+    set macro_y($port) [expr {ceil(max($wanted($port), $floor) / 2.16) * 2.16}]
+    set floor [expr {$macro_y($port) + $macro_height + $spacing}]
+  }
+  set ceiling [expr {floor(($core_height - $macro_height) / 2.16) * 2.16}]
+  foreach port [lreverse $ports] {
+    set macro_y($port) [expr {min($macro_y($port), $ceiling)}]
+    set ceiling [expr {floor(($macro_y($port) - $macro_height - $spacing) / 2.16) * 2.16}]
+  }
+}
+set port 0
+foreach name $histograms {
+  place_macro -macro_name $name -location [list [lindex $columns [expr {$port % 2}]] $macro_y($port)] \
+    -orientation R0
+  incr port
+}
+
+# LOG MACROS
+# Both log memories stand near the inner edge, one above and one below the clock pin, with a
+# channel behind them wide enough for tapped rows and the register logic.
+set log_master [$db findMaster fakeram_256x64]
+set log_width [expr {double([$log_master getWidth]) / $dbu}]
+set log_height [expr {double([$log_master getHeight]) / $dbu}]
+set inner_channel 16.416
+set x [expr {floor(($core_width - $inner_channel - $log_width) / 0.432) * 0.432}]
+foreach name $logs share {0.3 0.7} {
+  set y [expr {floor(($share * $core_height - $log_height / 2) / 2.16) * 2.16}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+}
+
+# ROWS AND TAPS
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# SCAN FLOPS
+swap_scan_flops
+
+# POWER GRID
+source flow/pdn_partition.tcl
+
+# RESERVED BANDS
+block_bands 0 0 $core_width $core_height
+
+# PINS
+# Port buses on the west edge, port 0 at the south end, one band per port. The rest stands on the
+# east edge, with the clock at its middle.
+for {set port 0} {$port < 8} {incr port} {
+  set pins [list port_evt_valid\[$port\]]
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend pins port_evt_data\[[expr {64 * $port + $bit}]\]
+  }
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend pins port_credit\[[expr {16 * $port + $bit}]\]
+  }
+  set low [expr {$port * $port_band + 0.5}]
+  set high [expr {($port + 1) * $port_band - 0.5}]
+  set_io_pin_constraint -pin_names $pins -region left:$low-$high
+}
+
+set inner {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {![string match port_* $name] && $name ne "clk_core"} {
+    lappend inner $name
+  }
+}
+set_io_pin_constraint -pin_names $inner -region right:*
+place_pin -pin_name clk_core -layer M4 -location [list $core_width [expr {$core_height / 2}]] \
+  -pin_size {0.024 0.024}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+save_stage floorplan
