@@ -199,7 +199,7 @@ The source table has one 39-bit entry per source ID:
    * - 38
      - held: a throttle message has been sent since initialization
 
-A tick is 16 core cycles. The tick counter is 15 bits, starts at 0 when the core reset ends and wraps, and ages are taken modulo 2^15, so an entry older than 524,288 cycles may look young. For a decision on source s at tick t, with report level v:
+A tick is 16 core cycles. The tick counter is 15 bits, starts at 0 when the core reset or a BIST run ends and wraps, and ages are taken modulo 2^15, so an entry older than 524,288 cycles may look young. For a decision on source s at tick t, with report level v:
 
 - If the entry is held and (t - last throttle) mod 2^15 < ``HOLDOFF``, the decision is suppressed: the entry's report tick becomes t, no message is sent, and the reserved queue entry is returned.
 - Otherwise the rate becomes max(``RATE_MIN``, rate - ``STEP[v]``) (no wrap below 0), both ticks become t, held is set, and a throttle message is queued.
@@ -313,7 +313,7 @@ Top registers
      - ``STATUS``
      - RO
      -
-     - 0 table initialized, 1 0, 2 BIST done, 11:3 free throttle-queue entries
+     - 0 table initialized, 1 0, 2 BIST done, 11:3 free throttle-queue entries (the sweep holds up to three while it runs)
    * - 0x002
      - ``HOLDOFF``
      - RW
@@ -472,7 +472,7 @@ Partition registers
      -
      - local port at 10:8, word at 7:1, half at bit 0 (0 count, 1 sum)
 
-Thresholds, weights and rates of queue index q are shared by the eight ports of a partition, and so is ``QMAP``. Registers of a queue index at or above Q read 0 and ignore writes. Unlisted addresses answer ERROR.
+Thresholds, weights and rates of queue index q are shared by the eight ports of a partition, and so is ``QMAP``. Registers of a queue index at or above Q read 0 and ignore writes. A BIST run clears the status counters (``LOG_DROPPED`` and the top's ``DECISIONS``, ``MESSAGES`` and ``SUPPRESSED``) and keeps the configuration. Unlisted addresses answer ERROR.
 
 Readout
 ~~~~~~~
@@ -578,4 +578,4 @@ Each reset is asserted asynchronously and released through its own synchronizer.
      - 40 ns (2 ``tck`` cycles)
      - Resets the TAP to Test-Logic-Reset and clears the BIST start level. A BIST run in progress completes, and its status is cleared when it ends because the start level is then low.
 
-After ``rst_core_n`` or ``rst_ring_n`` ends, the first register access may be sent in the first ``clk_ring`` cycle. It is answered ERROR if the other side is still seen in reset, and never replayed, lost or answered twice.
+The ring node leaves reset at the third ``clk_ring`` edge after ``rst_ring_n`` rises, because the release passes its synchronizer, and takes words from that edge on. After ``rst_core_n`` ends, a register access may be sent at once. It is answered ERROR while the ring side still sees the core in reset, and never replayed, lost or answered twice.
