@@ -1,0 +1,19 @@
+# CLOCKS
+create_clock -name clk_core -period 709 [get_ports clk_core]
+create_clock -name clk_ring -period 4000 [get_ports clk_ring]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST CONTROL
+# Test-port accesses to the BIST registers run with the functional clocks, so both test inputs are held low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# PORTS
+set scan_budget 71
+set tap_budget 9000
+source [file join [file dirname [info script]] genil_cmu_ports.sdc]
+
+# EXCEPTIONS AT CORE SPEED
+source [file join [file dirname [info script]] genil_cmu_exceptions.sdc]

@@ -1,0 +1,94 @@
+{
+  "top": "cmu_partition",
+  "files": [
+    "rtl/cmu_pkg.sv",
+    "rtl/cmu_clock_gate.sv",
+    "rtl/cmu_credit.sv",
+    "rtl/cmu_estimator.sv",
+    "rtl/cmu_hist_ram.sv",
+    "rtl/cmu_histogram.sv",
+    "rtl/cmu_ingest.sv",
+    "rtl/cmu_log.sv",
+    "rtl/cmu_log_ram.sv",
+    "rtl/cmu_mbist.sv",
+    "rtl/cmu_pacer.sv",
+    "rtl/cmu_part_bist.sv",
+    "rtl/cmu_part_regs.sv",
+    "rtl/cmu_partition.sv",
+    "rtl/cmu_port.sv",
+    "rtl/cmu_rate_select.sv",
+    "rtl/cmu_report.sv",
+    "rtl/cmu_summary.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "genil_cmu_tb",
+    "files": [
+      "rtl/cmu_aggregator.sv",
+      "rtl/cmu_bist_seq.sv",
+      "rtl/cmu_queue_ram.sv",
+      "rtl/cmu_reg_crossing.sv",
+      "rtl/cmu_reg_fabric.sv",
+      "rtl/cmu_reset_sync.sv",
+      "rtl/cmu_ring_node.sv",
+      "rtl/cmu_source_table.sv",
+      "rtl/cmu_sync.sv",
+      "rtl/cmu_table_ram.sv",
+      "rtl/cmu_tap.sv",
+      "rtl/cmu_throttle_queue.sv",
+      "rtl/genil_cmu.sv",
+      "tb/cmu_model.sv",
+      "tb/genil_cmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=credit_latency",
+      "+test=decision_latency",
+      "+test=estimator",
+      "+test=reports",
+      "+test=throttle_full",
+      "+test=hist_readout",
+      "+test=regs",
+      "+test=bist",
+      "+test=ring_resets",
+      "+test=reset_traffic"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/cmu_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kit.mk",
+    "sdc": [
+      "constraints/cmu_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

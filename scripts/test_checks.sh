@@ -1,0 +1,68 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+cases=tests/cases
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+lefs=(--lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$kit/fakeregfile_128x64.lef" --lef "$kit/fakeram_256x64.lef"
+      --lef "$kit/fakeram_256x128.lef" --lef "$kit/fakeram7_2048x39.lef" --lef "$cases/cmu_partition_abstract.lef")
+errors=0
+
+# A case passes when the command exits with the given status and prints the given line, so a bad
+# case that fails for another reason is caught.
+expect() {
+  local status=$1 line=$2
+  shift 2
+  local output
+  output=$("$@" 2>&1)
+  local got=$?
+  if [ "$got" -eq "$status" ] && grep -qF -- "$line" <<<"$output"; then
+    echo "ok    $line  ($*)"
+  else
+    echo "WRONG exit $got, wanted $status and '$line'  ($*)"
+    sed 's/^/      /' <<<"$output"
+    errors=$((errors + 1))
+  fi
+}
+
+# VT SHARE
+expect 0 "PASS vt" python3 scripts/count_vt.py $cases/vt_within.v
+expect 1 "FAIL vt: SLVT share 40.0%" python3 scripts/count_vt.py $cases/vt_over.v
+expect 1 "FAIL vt: SLVT share 40.0%" python3 scripts/count_vt.py $cases/vt_over.def
+expect 1 "FAIL vt: unparsed statement" python3 scripts/count_vt.py $cases/vt_unparsed.v
+expect 1 "FAIL vt: COMPONENTS states 6" python3 scripts/count_vt.py $cases/vt_miscounted.def
+expect 1 "FAIL vt: cannot read" python3 scripts/count_vt.py $cases/vt_absent.v
+
+# PARTITION FLOORPLAN
+# The reduced partition holds its macros and chains but few cells, so it is held to its own utilization.
+partition() { python3 scripts/check_floorplan.py partition "$@" "${lefs[@]}" --routing-layers M2-M6; }
+expect 0 "PASS floorplan partition" partition $cases/floorplan_partition_reduced.def --utilization 14
+expect 1 "FAIL utilization" partition $cases/floorplan_partition_reduced.def
+expect 1 "FAIL pin_sides" partition $cases/floorplan_partition_pin_side.def --utilization 14
+expect 1 "FAIL pin_sides" partition $cases/floorplan_partition_band.def --utilization 14
+expect 1 "FAIL macro_orientation" partition $cases/floorplan_partition_orientation.def --utilization 14
+expect 1 "FAIL macro_columns" partition $cases/floorplan_partition_one_column.def --utilization 14
+expect 1 "FAIL halos" partition $cases/floorplan_partition_halo.def --utilization 14
+expect 1 "FAIL pin_layers" partition $cases/floorplan_partition_layer.def --utilization 14
+expect 1 "FAIL chain_balance" partition $cases/floorplan_partition_chains.def --utilization 14
+expect 1 "FAIL m6_bands" partition $cases/floorplan_partition_bands.def --utilization 14
+expect 1 "FAIL floorplan: COMPONENTS states" partition $cases/floorplan_partition_truncated.def --utilization 14
+expect 1 "FAIL floorplan: cannot read" partition $cases/floorplan_partition_absent.def
+expect 1 "FAIL routing_layers" python3 scripts/check_floorplan.py partition $cases/floorplan_partition_reduced.def "${lefs[@]}" \
+  --routing-layers M2-M7 --utilization 14
+
+# TOP FLOORPLAN
+top() { python3 scripts/check_floorplan.py top "$@" "${lefs[@]}" --routing-layers M2-M7; }
+expect 0 "PASS floorplan top" top $cases/floorplan_top_reduced.def
+expect 1 "FAIL partitions" top $cases/floorplan_top_orientation.def
+expect 1 "FAIL port_order" top $cases/floorplan_top_order.def
+expect 1 "FAIL pin_sides" top $cases/floorplan_top_side.def
+expect 1 "FAIL spine_macros" top $cases/floorplan_top_spine.def
+expect 1 "FAIL m6_bands" top $cases/floorplan_top_bands.def
+expect 1 "FAIL floorplan: no LEF gives the masters cmu_partition" python3 scripts/check_floorplan.py top \
+  $cases/floorplan_top_reduced.def --lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" --routing-layers M2-M7
+
+if [ "$errors" -ne 0 ]; then
+  echo "$errors cases did not end as expected"
+  exit 1
+fi
+echo "all cases ended as expected"

@@ -1,0 +1,92 @@
+include = "signoff/cmu_partition.limits.toml"
+design = "designs/cmu_partition.json"
+
+[files]
+synth = "build/flow/cmu_partition/synth.v"
+def = "build/flow/cmu_partition/final.def"
+gds = "build/flow/cmu_partition/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cmu_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmu_partition_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cmu_partition_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cmu_partition_mbist.sdc"]
+
+# PORT BUDGETS
+# Derived from the top budgets and the spine's wire delay in the partition constraints.
+[[timing.port]]
+name = "port_*"
+input_ns = [0.0, 0.385]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.31]
+output_ns = [0.0, 4.31]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "sum_*"
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "glb_level"
+input_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each chain ends in a lockup latch that opens on the falling edge, ahead of its scan_out"

@@ -1,0 +1,158 @@
+include = "signoff/genil_cmu.limits.toml"
+design = "designs/genil_cmu.json"
+
+[files]
+synth = "build/flow/genil_cmu/synth.v"
+def = "build/flow/genil_cmu/final.def"
+gds = "build/flow/genil_cmu/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/genil_cmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/genil_cmu_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/genil_cmu_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/genil_cmu_mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/genil_cmu_tap.sdc"]
+
+# SHIFT BUDGETS
+# The tester strobes scan pins and TDO late in the 10 ns shift cycle, which leaves room for a
+# chain that ends in a lockup latch opening at the falling edge. The functional ports keep their
+# own budgets against the shift clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "port_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "thr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.284]
+output_ns = [0.0, 0.284]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# SCAN PINS OUTSIDE SHIFT
+# They carry no data outside shift and take a nominal tenth of the core period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.071]
+output_ns = [0.0, 0.071]
+
+# MACROS
+[[macro]]
+name = "cmu_partition"
+lef = "build/flow/cmu_partition/cmu_partition.lef"
+gds = "build/flow/cmu_partition/final.gds"
+lib = { slow = "build/flow/cmu_partition/cmu_partition_ss.lib", typical = "build/flow/cmu_partition/cmu_partition_tt.lib", fast = "build/flow/cmu_partition/cmu_partition_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+# RESET CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only while the clocks are stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "outside pins, each asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP controller asynchronously, and TMS is held high while trst_n is released, so every TAP flop stays in Test-Logic-Reset whichever edge sees the release. The rest of the tck logic uses the synchronized reset"
+
+# REGISTER CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.ring_req", "u_crossing.core_ack"]
+reason = "four-phase request and acknowledge, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage", "u_ring_reset.stage"]
+reason = "each side of the register crossing sees the other side's reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.ring_write", "u_crossing.ring_addr", "u_crossing.ring_wdata"]
+reason = "held while the request is high and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.core_status", "u_crossing.core_rdata"]
+reason = "held while the acknowledge is high and taken by the ring side only after the synchronized acknowledge"
+
+# MEMORY BIST CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+reason = "BIST start is a level from a test-port register, synchronized into clk_core ahead of the edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.bist_done"]
+reason = "BIST done is a level, synchronized into tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.bist_fail"]
+reason = "the fail flags are held once done is set, and the status register takes them only with the synchronized done"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a top chain takes a lockup latch at each change of clock domain"
