@@ -41,7 +41,7 @@ Top units
 - **Throttle queue.** A 256x128 single-port SRAM (``fakeram_256x128``) used as a FIFO. Write and read take alternate cycles, with a flop stage on each side. A message bypasses the SRAM when the queue is empty. A 2-entry output buffer keeps ``thr_ready`` on a few flops. The free-entry count is decremented at the decision and incremented when a message leaves or a suppressed decision returns its entry. A decision past its table read therefore holds an entry, and holding ``thr_ready`` low drops no message.
 - **Test port.** An IEEE 1149.1 TAP on ``tck`` with instruction, bypass, IDCODE, BIST control and BIST status registers. Boundary-scan cells belong to the pads of the chip and are not in this block.
 - **BIST sequencer** on ``clk_core``. It starts all engines at once, including those of the three top macros, and gathers done and fail flags. The start is a level in a test-port data register, synchronized into ``clk_core``. The sequencer starts on its rising edge, and the edge detector is loaded from the synchronizer during reset. No reset alone can then start BIST (R2). While BIST runs, the functional units behave as in reset. The end of BIST clears the histogram valid flops, empties the log banks and the throttle queue, and starts the source-table walk.
-- **Reset synchronizers**, one per reset, with asynchronous assertion and synchronous release, bypassed by ``test_mode``. The core reset reaches the partitions through registered stages.
+- **Reset synchronizers**, one per reset, with asynchronous assertion and synchronous release. ``test_mode`` holds their asynchronous reset inactive, and their flops are on the scan chains, so scan controls the resets in test. The core reset reaches the partitions through registered stages.
 
 Clocks and modes
 ----------------

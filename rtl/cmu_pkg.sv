@@ -31,4 +31,18 @@ package cmu_pkg;
   localparam logic [1:0] RSP_RETRY = 2'd1;
   localparam logic [1:0] RSP_ERROR = 2'd2;
 
+  // PARTITION DATAPATH
+  localparam int QUEUE_W = 3;           // queue index, also for map entries
+  localparam int HIST_ADDR_W = 7;
+  localparam int HIST_WORD_W = 64;
+  localparam int ACC_W = 27;
+  localparam int AVG_W = 20;
+  localparam int LEVEL_W = 2;
+  localparam int RATE_W = 10;
+  localparam int BUCKET_W = 8;
+  localparam int LOG_ADDR_W = 8;
+  localparam int LOG_RECORDS = 256;
+  localparam int LOG_TIME_W = 36;
+  localparam int READ_WAIT = 64;        // cycles a readout waits for a free read slot
+
 endpackage

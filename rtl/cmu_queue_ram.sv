@@ -1,0 +1,58 @@
+// Throttle-queue memory: one 256x128 single-port SRAM with its March C- engine.
+module cmu_queue_ram (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata,
+  input  logic         bist_run,
+  output logic         bist_done,
+  output logic         bist_fail
+);
+
+  logic         test_read;
+  logic         test_write;
+  logic [7:0]   test_addr;
+  logic [127:0] test_wdata;
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wdata;
+
+  cmu_mbist #(
+    .ADDR_W (8),
+    .DATA_W (128)
+  ) u_mbist (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .bist_run   (bist_run),
+    .test_read  (test_read),
+    .test_write (test_write),
+    .test_addr  (test_addr),
+    .test_wdata (test_wdata),
+    .test_rdata (rdata),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  // BIST MULTIPLEXER
+  // The macro stays disabled during scan shift so that shifting never writes the array.
+  assign macro_ce = ~scan_en & (bist_run ? (test_read | test_write) : ce);
+  assign macro_we = bist_run ? test_write : we;
+  assign macro_addr = bist_run ? test_addr : addr;
+  assign macro_wdata = bist_run ? test_wdata : wdata;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
