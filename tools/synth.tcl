@@ -28,7 +28,8 @@ set_clock_gating -cells $::env(CLOCK_GATE)
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of this run's netlist, and leave it unchanged.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/synth.results
 report_cell_usage -flat > $out/synth.cells
