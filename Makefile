@@ -26,23 +26,37 @@ VIEW_CORNERS := ss tt ff
 PART_LEF := $(PART_DIR)/$(PARTITION).lef
 part_lib = $(PART_DIR)/$(PARTITION)_$(1).lib
 
-export FLOW_HOME PLATFORM THREADS SYNTH_EFFORT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS \
+export PNR_HOOKS FLOW_HOME PLATFORM THREADS SYNTH_EFFORT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS \
   LIBS_SS LIBS_TT LIBS_FF DONT_USE CLOCK_GATE TIE_HIGH TIE_LOW TAP_CELL SITE PLACE_DENSITY
+
+HOLD_MARGIN ?= 10
+PART_SCAN := SCAN_FIRST=0 SCAN_COUNT=16 SCAN_END_LOCKUP=1
+TOP_SCAN := SCAN_FIRST=64 SCAN_COUNT=8 SCAN_END_LOCKUP=0
 
 part_env = DESIGN_TOP=$(PARTITION) STAGE_DIR=$(PART_DIR) SDC=$(PARTITION_SDC) \
   RTL_FILES="$(RTL_FILES)" BLACKBOXES= ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
-  BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_TT= BLOCK_LIBS_FF=
+  BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_TT= BLOCK_LIBS_FF= $(PART_SCAN) HOLD_MARGIN=$(HOLD_MARGIN)
 top_env = DESIGN_TOP=$(TOP) STAGE_DIR=$(TOP_DIR) SDC=$(TOP_SDC) \
   RTL_FILES="$(RTL_FILES)" BLACKBOXES=$(PARTITION) ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
   BLOCK_LEFS=$(PART_LEF) BLOCK_LIBS_SS=$(call part_lib,ss) BLOCK_LIBS_TT=$(call part_lib,tt) \
-  BLOCK_LIBS_FF=$(call part_lib,ff)
+  BLOCK_LIBS_FF=$(call part_lib,ff) $(TOP_SCAN) HOLD_MARGIN=$(HOLD_MARGIN)
 
-.PHONY: synth place views ci-flow FORCE
+.PHONY: synth place route views pictures reports ci-flow FORCE
 FORCE:
 
 synth: $(PART_DIR)/synth.v $(TOP_DIR)/synth.v
-place: $(PART_DIR)/place.odb views $(TOP_DIR)/place.odb
+place: $(PART_DIR)/place.odb $(TOP_DIR)/place.odb
+route: $(PART_DIR)/final.gds $(TOP_DIR)/final.gds
 views: $(PART_LEF) $(foreach corner,$(VIEW_CORNERS),$(call part_lib,$(corner)))
+pictures: $(PART_DIR)/layout.png $(TOP_DIR)/layout.png
+reports: $(PART_DIR)/final.chains $(TOP_DIR)/final.chains $(PART_DIR)/final.clocks \
+  $(TOP_DIR)/final.clocks
+
+# STREAM
+# The stream is merged by KLayout from the DEF, the cells' layouts and, at the top, the partition's.
+KLAYOUT ?= klayout
+run_gds = $(KLAYOUT) -zz -rd def_file=$(1) -rd lefs="$(TECH_LEF) $(2)" -rd gds="$(CELL_GDS) $(4)" \
+  -rd tech=$(LAYER_TECH) -rd out=$(3) -r flow/def2gds.py > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 
 # CONTENT STAMPS
 # A stamp holds the hash of its inputs and of the settings given to it. It is written anew only
@@ -61,20 +75,56 @@ $(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp
 	@$(part_env) $(call run_synth,$(SYNTH_SCRIPT),$(LOGS)/$(PARTITION).synth.log)
 
 $(PART_DIR)/floorplan.stamp: $(PART_DIR)/synth.v $(PARTITION_SDC) flow/kit.mk flow/common.tcl \
-  flow/scan_swap.tcl flow/bands.tcl flow/pdn_partition.tcl flow/partition/floorplan.tcl FORCE
+  $(PNR_HOOKS) flow/scan_swap.tcl flow/bands.tcl flow/pdn_partition.tcl flow/partition/floorplan.tcl \
+  FORCE
 	$(call stamp)
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/floorplan.stamp
 	@echo "floorplan: $(PARTITION)"
 	@$(part_env) $(call run_pnr,flow/partition/floorplan.tcl,$(LOGS)/$(PARTITION).floorplan.log)
 
-$(PART_DIR)/place.stamp: $(PART_DIR)/floorplan.odb $(PARTITION_SDC) flow/common.tcl flow/place.tcl FORCE
-	$(call stamp,$(PLACE_DENSITY))
+$(PART_DIR)/place.stamp: $(PART_DIR)/floorplan.odb $(PARTITION_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/place.tcl flow/scan_chains.tcl FORCE
+	$(call stamp,$(PLACE_DENSITY) $(PART_SCAN))
 $(PART_DIR)/place.odb: $(PART_DIR)/place.stamp
 	@echo "placement: $(PARTITION)"
 	@$(part_env) $(call run_pnr,flow/place.tcl,$(LOGS)/$(PARTITION).place.log)
 
+$(PART_DIR)/cts.stamp: $(PART_DIR)/place.odb $(PARTITION_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/cts.tcl FORCE
+	$(call stamp,$(HOLD_MARGIN))
+$(PART_DIR)/cts.odb: $(PART_DIR)/cts.stamp
+	@echo "clock tree: $(PARTITION)"
+	@$(part_env) $(call run_pnr,flow/cts.tcl,$(LOGS)/$(PARTITION).cts.log)
+
+$(PART_DIR)/grt.stamp: $(PART_DIR)/cts.odb $(PARTITION_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/grt.tcl FORCE
+	$(call stamp,$(HOLD_MARGIN))
+$(PART_DIR)/grt.odb: $(PART_DIR)/grt.stamp
+	@echo "global route: $(PARTITION)"
+	@$(part_env) $(call run_pnr,flow/grt.tcl,$(LOGS)/$(PARTITION).grt.log)
+
+$(PART_DIR)/route.stamp: $(PART_DIR)/grt.odb $(PARTITION_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/route.tcl FORCE
+	$(call stamp,$(HOLD_MARGIN))
+$(PART_DIR)/route.odb: $(PART_DIR)/route.stamp
+	@echo "detailed route: $(PARTITION)"
+	@$(part_env) $(call run_pnr,flow/route.tcl,$(LOGS)/$(PARTITION).route.log)
+
+$(PART_DIR)/final.stamp: $(PART_DIR)/route.odb $(PARTITION_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/final.tcl FORCE
+	$(call stamp)
+$(PART_DIR)/final.odb: $(PART_DIR)/final.stamp
+	@echo "fill and final database: $(PARTITION)"
+	@$(part_env) $(call run_pnr,flow/final.tcl,$(LOGS)/$(PARTITION).final.log)
+
+# The final stage writes the DEF and netlist beside its database.
+$(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/def2gds.py
+	@echo "stream: $(PARTITION)"
+	@$(call run_gds,$(PART_DIR)/final.def,$(CELL_LEFS) $(MACRO_LEFS),$@,,$(LOGS)/$(PARTITION).gds.log)
+
 # Each view is written in a session of its own, with one corner loaded.
-$(PART_DIR)/views.stamp: $(PART_DIR)/place.odb $(PARTITION_SDC) flow/common.tcl flow/bands.tcl \
+$(PART_DIR)/views.stamp: $(PART_DIR)/final.odb $(PARTITION_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/bands.tcl \
   flow/partition/views.tcl FORCE
 	$(call stamp)
 $(PART_LEF): $(PART_DIR)/views.stamp
@@ -93,33 +143,165 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	@$(top_env) $(call run_synth,$(SYNTH_SCRIPT),$(LOGS)/$(TOP).synth.log)
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_SDC) $(PART_LEF) $(call part_lib,ss) flow/kit.mk \
-  flow/common.tcl flow/scan_swap.tcl flow/bands.tcl flow/pdn_top.tcl flow/top/floorplan.tcl FORCE
+  flow/common.tcl $(PNR_HOOKS) flow/scan_swap.tcl flow/bands.tcl flow/pdn_top.tcl flow/top/floorplan.tcl \
+  FORCE
 	$(call stamp)
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	@echo "floorplan: $(TOP)"
 	@$(top_env) $(call run_pnr,flow/top/floorplan.tcl,$(LOGS)/$(TOP).floorplan.log)
 
-$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(call part_lib,ss) flow/common.tcl \
-  flow/place.tcl FORCE
-	$(call stamp,$(PLACE_DENSITY))
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(call part_lib,ss) \
+  flow/common.tcl $(PNR_HOOKS) flow/place.tcl flow/scan_chains.tcl FORCE
+	$(call stamp,$(PLACE_DENSITY) $(TOP_SCAN))
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	@echo "placement: $(TOP)"
 	@$(top_env) $(call run_pnr,flow/place.tcl,$(LOGS)/$(TOP).place.log)
 
+# The top's tree is balanced against the clock latency that the partition's views give.
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(TOP_SDC) $(call part_lib,ss) $(call part_lib,ff) \
+  flow/common.tcl $(PNR_HOOKS) flow/cts.tcl FORCE
+	$(call stamp,$(HOLD_MARGIN))
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	@echo "clock tree: $(TOP)"
+	@$(top_env) $(call run_pnr,flow/cts.tcl,$(LOGS)/$(TOP).cts.log)
+
+$(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb $(TOP_SDC) flow/common.tcl $(PNR_HOOKS) flow/grt.tcl FORCE
+	$(call stamp,$(HOLD_MARGIN))
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
+	@echo "global route: $(TOP)"
+	@$(top_env) $(call run_pnr,flow/grt.tcl,$(LOGS)/$(TOP).grt.log)
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb $(TOP_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/route.tcl FORCE
+	$(call stamp,$(HOLD_MARGIN))
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	@echo "detailed route: $(TOP)"
+	@$(top_env) $(call run_pnr,flow/route.tcl,$(LOGS)/$(TOP).route.log)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) \
+  flow/common.tcl $(PNR_HOOKS) flow/final.tcl FORCE
+	$(call stamp)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	@echo "fill and final database: $(TOP)"
+	@$(top_env) $(call run_pnr,flow/final.tcl,$(LOGS)/$(TOP).final.log)
+
+# The partition's own layout goes into the top's stream in place of its abstract.
+TOP_GDS_LEFS = $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_DIR)/final.gds flow/def2gds.py
+	@echo "stream: $(TOP)"
+	@$(call run_gds,$(TOP_DIR)/final.def,$(TOP_GDS_LEFS),$@,$(PART_DIR)/final.gds,$(LOGS)/$(TOP).gds.log)
+
+# PICTURES AND REPORTS
+%/layout.png: %/final.gds flow/picture.py
+	@echo "picture: $(notdir $*)"
+	@$(KLAYOUT) -zz -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -r flow/picture.py
+
+$(PART_DIR)/final.chains: $(PART_DIR)/final.odb flow/report_chains.tcl flow/scan_chains.tcl
+	@$(part_env) STAGE=final $(call run_pnr,flow/report_chains.tcl,$(LOGS)/$(PARTITION).chains.log)
+	@tail -n 7 $@
+$(TOP_DIR)/final.chains: $(TOP_DIR)/final.odb flow/report_chains.tcl flow/scan_chains.tcl
+	@$(top_env) STAGE=final $(call run_pnr,flow/report_chains.tcl,$(LOGS)/$(TOP).chains.log)
+	@tail -n 7 $@
+
+$(PART_DIR)/final.clocks: $(PART_DIR)/final.odb flow/report_clocks.tcl
+	@$(part_env) STAGE=final $(call run_pnr,flow/report_clocks.tcl,$(LOGS)/$(PARTITION).clocks.log)
+	@cat $@
+$(TOP_DIR)/final.clocks: $(TOP_DIR)/final.odb $(PART_DIR)/final.clocks flow/report_clocks.tcl
+	@$(top_env) STAGE=final BLOCK_CLOCKS=$(PART_DIR)/final.clocks \
+	  $(call run_pnr,flow/report_clocks.tcl,$(LOGS)/$(TOP).clocks.log)
+	@cat $@
+
 # CI
-# The flow runs at full size as far as it reaches, then each level is held to its checks.
+# The flow runs at full size through detailed routing, then each level is held to its checks.
+CHECK_STAGE ?= route
 .PHONY: check-partition check-top
-check-partition: $(PART_DIR)/place.odb
-	@echo "checks: $(PARTITION) place"
-	@($(part_env) STAGE=place $(call run_pnr,flow/check.tcl,$(LOGS)/$(PARTITION).check.log)) || true
-	@cat $(PART_DIR)/place.checks
-	@! grep -q ' FAIL ' $(PART_DIR)/place.checks
-check-top: $(TOP_DIR)/place.odb
-	@echo "checks: $(TOP) place"
-	@($(top_env) STAGE=place $(call run_pnr,flow/check.tcl,$(LOGS)/$(TOP).check.log)) || true
-	@cat $(TOP_DIR)/place.checks
-	@! grep -q ' FAIL ' $(TOP_DIR)/place.checks
+check-partition: $(PART_DIR)/$(CHECK_STAGE).odb
+	@echo "checks: $(PARTITION) $(CHECK_STAGE)"
+	@($(part_env) STAGE=$(CHECK_STAGE) \
+	  $(call run_pnr,flow/check.tcl,$(LOGS)/$(PARTITION).check.log)) || true
+	@cat $(PART_DIR)/$(CHECK_STAGE).checks
+	@! grep -q ' FAIL ' $(PART_DIR)/$(CHECK_STAGE).checks
+check-top: $(TOP_DIR)/$(CHECK_STAGE).odb
+	@echo "checks: $(TOP) $(CHECK_STAGE)"
+	@($(top_env) STAGE=$(CHECK_STAGE) $(call run_pnr,flow/check.tcl,$(LOGS)/$(TOP).check.log)) || true
+	@cat $(TOP_DIR)/$(CHECK_STAGE).checks
+	@! grep -q ' FAIL ' $(TOP_DIR)/$(CHECK_STAGE).checks
 
 ci-flow: check-tools
-	$(MAKE) place
+	$(MAKE) $(PART_DIR)/route.odb views
+	$(MAKE) $(TOP_DIR)/route.odb
 	$(MAKE) -k check-partition check-top
+
+# RESET CHECK
+# The three resets are asserted together and released, and after the source-table walk no control
+# output may be unknown. It runs on the RTL, on the partition netlist inside the RTL top, and on
+# both netlists. The case in tests/cases must fail it.
+RESET_DIR := build/checks/reset
+RESET_HARNESS := tests/reset_check/reset_check.sv
+RESET_CASE := tests/cases/reset_check_unreset.sv
+CELL_MODELS := $(RESET_DIR)/asap7_cells.v
+macro_model = $(or $(wildcard rtl/models/$(1).v),$(PLATFORM)/verilog/$(1).v)
+MACRO_MODELS := $(foreach macro,$(MACROS),$(call macro_model,$(macro)))
+
+.PHONY: reset-check
+reset-check: $(foreach run,rtl partition top unreset,$(RESET_DIR)/$(run).pass)
+
+$(CELL_MODELS): tests/reset_check/cell_models.sh
+	@$< $@
+
+$(RESET_DIR)/rtl.pass: private RESET_FILES = $(RTL_FILES) rtl/models/$(CLOCK_GATE).v $(MACRO_MODELS)
+$(RESET_DIR)/partition.pass: private RESET_FILES = $(filter-out rtl/$(PARTITION).sv,$(RTL_FILES)) \
+  $(MACRO_MODELS) -v $(CELL_MODELS) $(PART_DIR)/synth.v
+$(RESET_DIR)/top.pass: private RESET_FILES = $(MACRO_MODELS) -v $(CELL_MODELS) $(PART_DIR)/synth.v \
+  $(TOP_DIR)/synth.v
+$(RESET_DIR)/partition.pass $(RESET_DIR)/top.pass: $(CELL_MODELS) $(PART_DIR)/synth.v
+$(RESET_DIR)/top.pass: $(TOP_DIR)/synth.v
+
+$(RESET_DIR)/%.pass: $(RESET_HARNESS) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@printf '%s\n' $(RESET_FILES) $(RESET_HARNESS) > $(@:.pass=.f)
+	@echo "reset check: $*"
+	@$(call run_sim,$(@:.pass=.f),reset_check,$(@:.pass=.log)) \
+	  || { grep -m 12 'reset check' $(@:.pass=.log) || tail -n 20 $(@:.pass=.log); exit 1; }
+	@grep 'reset check: PASS' $(@:.pass=.log)
+	@touch $@
+
+$(RESET_DIR)/unreset.pass: $(RESET_CASE) $(RESET_HARNESS) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@printf '%s\n' $(RESET_CASE) $(RESET_HARNESS) > $(@:.pass=.f)
+	@echo "reset check: $(RESET_CASE), which must fail"
+	@if $(call run_sim,$(@:.pass=.f),reset_check,$(@:.pass=.log)); then \
+	  echo "the reset check passed a design whose thr_valid flag has no reset"; exit 1; fi
+	@grep -q 'reset check: thr_valid' $(@:.pass=.log) \
+	  || { echo "the reset check failed the case for another reason"; tail -n 20 $(@:.pass=.log); exit 1; }
+	@echo "reset check: the case failed as it should, first with"
+	@grep -m 1 'reset check: thr_valid' $(@:.pass=.log)
+	@touch $@
+
+# EQUIVALENCE
+# The last netlist of each level's flow, with scan held off, is proved equal to the RTL. The checker
+# needs the real path of the build folder, and the synthesis stages of the same run guide it.
+EQUIV_STAGE ?= $(CHECK_STAGE)
+EQUIV_DIR := $(shell realpath -m build/checks/equiv)
+equiv_clocks_$(PARTITION) := clk_core
+equiv_clocks_$(TOP) := clk_core clk_ring tck
+equiv_control_$(PARTITION) := on
+equiv_control_$(TOP) := off
+equiv_boxes_$(TOP) := $(PARTITION)
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/$(PARTITION)/pass $(EQUIV_DIR)/$(TOP)/pass
+
+$(EQUIV_DIR)/%/pass: $(FLOW)/%/$(EQUIV_STAGE).odb scripts/equiv_netlist.tcl $(EQUIV_JOB) $(RTL_FILES) FORCE
+	@echo "equivalence: $* $(EQUIV_STAGE) netlist against the RTL"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/in
+	@test -d $(FLOW)/$*/stages || { echo "$(FLOW)/$* has no synthesis stages"; exit 1; }
+	@cp -r $(FLOW)/$*/stages $(@D)/in/stages
+	@STAGE_DB=$< NETLIST=$(@D)/in/netlist.v $(call run_pnr,scripts/equiv_netlist.tcl,$(@D)/netlist.log)
+	@$(call run_ref,$*,$(@D),$(equiv_boxes_$*))
+	@$(call equiv_job,$(@D),$*,$(equiv_clocks_$*),$(equiv_control_$*))
+	@$(call run_equiv,$(@D))
+	@touch $@

@@ -11,7 +11,14 @@ proc verdict {check passed text} {
   }
 }
 
-read_views ss
+set routed [expr {$stage in {route final}}]
+set built [expr {$stage in {cts grt route final}}]
+if {$built} {
+  read_corner_views {ss ff}
+  set ::clock_tree_built 1
+} else {
+  read_views ss
+}
 read_db $stage_dir/$stage.odb
 set block [ord::get_db_block]
 
@@ -119,23 +126,67 @@ foreach fault [lrange $open_supplies 0 19] {
   puts $report "    $fault"
 }
 
+# ROUTES
+# Every net with a driver and a load has wires, and the router's own check finds nothing.
+if {$routed} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  verdict routed [expr {[llength $unrouted] == 0}] "[llength $unrouted] nets without wires"
+  foreach name [lrange $unrouted 0 19] {
+    puts $report "    $name"
+  }
+  set faults [count_wiring_faults]
+  verdict wiring [expr {$faults == 0}] "$faults opens, dead ends or rings"
+  set violations [count_route_violations $stage_dir/$stage.check.drc]
+  verdict drc [expr {$violations == 0}] "$violations router violations"
+}
+
 # SLACK
-# A setup miss passes only while signoff/pending lists it under the flow's own key.
-estimate_parasitics -placement
-set slack [worst_slack -max]
-set key "flow-$design-$stage-setup"
-set listed 0
-if {[file exists signoff/pending]} {
+# A miss passes only while signoff/pending lists it under the flow's own key.
+proc listed {key} {
+  if {![file exists signoff/pending]} {
+    return 0
+  }
+  set found 0
   set pending [open signoff/pending]
   while {[gets $pending line] >= 0} {
     if {[lindex [split [string trim $line]] 0] eq $key} {
-      set listed 1
+      set found 1
     }
   }
   close $pending
+  return $found
 }
-verdict setup [expr {$slack >= 0 || $listed}] [format "worst setup slack %.1f ps at SS%s" $slack \
-  [expr {$slack < 0 && $listed ? ", listed as $key" : ""}]]
+
+if {$routed} {
+  extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
+} elseif {$stage eq "grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+if {$built} {
+  set checks {setup max ss SS hold min ff FF}
+} else {
+  set checks {setup max "" SS}
+}
+foreach {kind side corner label} $checks {
+  set slack [expr {$corner eq "" ? [worst_slack -$side] : [worst_slack -corner $corner -$side]}]
+  set key "flow-$design-$stage-$kind"
+  set excused [expr {$slack < 0 && [listed $key]}]
+  verdict $kind [expr {$slack >= 0 || $excused}] [format "worst %s slack %.1f ps at %s%s" $kind $slack \
+    $label [expr {$excused ? ", listed as $key" : ""}]]
+}
 
 close $report
 if {$failures > 0} {

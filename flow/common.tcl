@@ -1,3 +1,5 @@
+source $::env(PNR_HOOKS)
+
 set design $::env(DESIGN_TOP)
 set stage_dir $::env(STAGE_DIR)
 
@@ -10,6 +12,21 @@ proc read_views {corner} {
   }
   foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)] {
     read_liberty $lib
+  }
+}
+
+# Setup is repaired at SS and hold at FF, so both corners share one session from the clock tree on.
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    set upper [string toupper $corner]
+    foreach lib [concat $::env(LIBS_$upper) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$upper)] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -83,6 +100,7 @@ proc write_summary {stage} {
     puts $out [format "setup_wns_ps %.1f" [expr {min(0.0, [worst_slack -max])}]]
     puts $out [format "setup_worst_slack_ps %.1f" [worst_slack -max]]
     puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+    puts $out [format "hold_worst_slack_ps %.1f" [worst_slack -min]]
   }
   close $out
 }

@@ -6,6 +6,8 @@ VTS := L SL
 
 TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH := $(PLATFORM)/KLayout/asap7.lyt
 
 PARTITION_MACROS := fakeregfile_128x64 fakeram_256x64
 TOP_MACROS := fakeram7_2048x39 fakeram_256x128

@@ -11,9 +11,19 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# SCAN CHAINS
+source flow/scan_chains.tcl
+set chains {}
+for {set index $::env(SCAN_FIRST)} {$index < $::env(SCAN_FIRST) + $::env(SCAN_COUNT)} {incr index} {
+  lappend chains [list $index scan_in\[$index\] scan_out\[$index\]]
+}
+stitch_scan_chains $chains $::env(SCAN_END_LOCKUP)
+global_connect
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
+price_area_low
 repair_timing -setup
 detailed_placement
 check_placement

@@ -49,8 +49,13 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 # HISTOGRAM MACROS
 # One macro for each port, taken in the order of their names, which follows the port. Even ports
 # stand in the outer column and odd ports in the inner one, each centred on its port band as far
-# as the core and its neighbours in the column allow. Pins face west to the histogram logic. Each channel west of a column is
-# wide enough that its rows, less the halo, keep the 14 um that a tap needs.
+# as the core and its neighbours in the column allow. Each channel west of a column is wide
+# enough that its rows, less the halo, keep the 14 um that a tap needs.
+#
+# The outer column's pins face west to its histogram logic. The inner column is mirrored, so
+# that its pins face east into the middle of the block. Facing west, its pins shared the
+# channel's edge with every wire that climbs to M6 to cross the column, and the router left
+# over a thousand violations along that edge.
 set halo 2.0
 set port_band [expr {$core_height / 8}]
 set outer_channel 16.416
@@ -99,7 +104,7 @@ foreach column {0 1} {
 set port 0
 foreach name $histograms {
   place_macro -macro_name $name -location [list [lindex $columns [expr {$port % 2}]] $macro_y($port)] \
-    -orientation R0
+    -orientation [expr {$port % 2 ? "MY" : "R0"}]
   incr port
 }
 
@@ -153,7 +158,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 set_io_pin_constraint -pin_names $inner -region right:*
-place_pin -pin_name clk_core -layer M4 -location [list $core_width [expr {$core_height / 2}]] \
+# The clock pin goes on the M4 track nearest the middle, so that the router can reach it.
+set clock_y [expr {0.012 + round(($core_height / 2 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk_core -layer M4 -location [list $core_width $clock_y] \
   -pin_size {0.024 0.024}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 

@@ -4,15 +4,16 @@ source flow/bands.tcl
 set view $::env(VIEW)
 
 # ABSTRACT
-# Before routing, the placed database holds few wires, so the abstract blocks M1 to M5 over the
-# whole partition and M6 everywhere but the reserved bands and the supply straps. M4 stays open
-# for a micron at the east and west edges, where the pins are.
+# The routed partition fills M1 to M5 over its whole area, so the abstract blocks those layers,
+# and M6 everywhere but the reserved bands and the supply straps. At the east and west edges
+# M4 is open for a micron only on the tracks of the pins, so that the top reaches each pin
+# along its own track and never beside the partition's own wires there.
 if {$view eq "lef"} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  read_db $stage_dir/place.odb
+  read_db $stage_dir/final.odb
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +28,34 @@ if {$view eq "lef"} {
   foreach name {M1 M2 M3 M5} {
     odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $width $height
   }
-  odb::dbObstruction_create $block [$tech findLayer M4] $pin_depth 0 [expr {$width - $pin_depth}] $height
+
+  set m4 [$tech findLayer M4]
+  odb::dbObstruction_create $block $m4 $pin_depth 0 [expr {$width - $pin_depth}] $height
+  # A free track on either side of each pin keeps the top's wire clear of the wide obstruction.
+  set gap [expr {round(0.072 * $dbu)}]
+  foreach {edge_low edge_high} [list 0 $pin_depth [expr {$width - $pin_depth}] $width] {
+    set pins {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $m4 && [$box xMax] > $edge_low && [$box xMin] < $edge_high} {
+            lappend pins [list [$box yMin] [$box yMax]]
+          }
+        }
+      }
+    }
+    set low 0
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin pin_low pin_high
+      if {$pin_low - $gap > $low} {
+        odb::dbObstruction_create $block $m4 $edge_low $low $edge_high [expr {$pin_low - $gap}]
+      }
+      set low [expr {max($low, $pin_high + $gap)}]
+    }
+    if {$low < $height} {
+      odb::dbObstruction_create $block $m4 $edge_low $low $edge_high $height
+    }
+  }
 
   set keep {}
   foreach band [reserved_bands [expr {double($height) / $dbu}]] {
@@ -56,7 +84,19 @@ if {$view eq "lef"} {
   if {$low < $height} {
     odb::dbObstruction_create $block $m6 0 $low $width $height
   }
-  write_abstract_lef $stage_dir/$design.lef
+
+  # The obstructions stand for every wire, so the wires themselves are left out. Drawn, the
+  # supply rails would reach past the outline and clash with the top's own rails.
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  # Shapes are kept as drawn: grown, the strips between pins would close over the pins.
+  write_abstract_lef -bloat_factor 0 $stage_dir/$design.lef
   exit
 }
 
@@ -64,9 +104,50 @@ if {$view eq "lef"} {
 # The clock port's driving cell would be counted into every arc of the model, so the view is
 # written from the constraints without any driving cell.
 read_views $view
-read_db $stage_dir/place.odb
+read_db $stage_dir/final.odb
 rename set_driving_cell set_driving_cell_of_constraints
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
 write_timing_model -library_name ${design}_$view $stage_dir/${design}_$view.lib
+
+# INSERTION DELAY
+# The model states the latest register as the block's insertion delay, and the top's tree is
+# balanced to that figure. Port budgets count from the mean arrival at the registers, so the
+# figure is moved down to the mean, and the top's registers then meet the partition's mean.
+set latencies {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  set inst [[ord::get_db_block] findInst [file dirname [get_full_name $pin]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(clk_core \^\) r ([\d.]+):([\d.]+)} $text -> early late]} {
+    lappend latencies [expr {($early + $late) / 2}]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set shift [expr {$mean - [tcl::mathfunc::max {*}$latencies]}]
+puts [format "views: registers at %.1f ps on average, %.1f ps from the latest" $mean $shift]
+
+set file [open $stage_dir/${design}_$view.lib]
+set lines [split [read $file] \n]
+close $file
+set in_max 0
+set edited {}
+foreach line $lines {
+  if {[string match "*timing_type : max_clock_tree_path;*" $line]} {
+    set in_max 1
+  } elseif {[regexp {timing_type :|^\s*(pin|bus|internal_power)\(} $line]} {
+    set in_max 0
+  }
+  if {$in_max && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+    set numbers [join [lmap value [split $numbers ,] { format %.2f [expr {$value + $shift}] }] ,]
+    set line "$head$numbers$tail"
+  }
+  lappend edited $line
+}
+set file [open $stage_dir/${design}_$view.lib w]
+puts -nonewline $file [join $edited \n]
+close $file

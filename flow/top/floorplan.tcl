@@ -100,8 +100,10 @@ set north_gap 16.2
 set queue_y [expr {floor(($die_height - $queue_height - $north_gap) / 2.16) * 2.16}]
 set table_y [expr {min(($die_height - $table_height) / 2, $queue_y - 2 * $halo - $table_height)}]
 set table_y [expr {floor($table_y / 2.16) * 2.16}]
+# Half a micron parts the banks, since their M4 obstructions, 167 um long, may not stand closer.
+set bank_gap 0.432
 place_macro -macro_name [lindex $tables 0] -orientation R0 \
-  -location [list [expr {floor(($centre - $table_width) / 0.054) * 0.054}] $table_y]
+  -location [list [expr {floor(($centre - $bank_gap - $table_width) / 0.054) * 0.054}] $table_y]
 place_macro -macro_name [lindex $tables 1] -orientation MY -location [list $centre $table_y]
 place_macro -macro_name [lindex $queues 0] -orientation R0 \
   -location [list [expr {floor(($centre - $queue_width / 2) / 0.054) * 0.054}] $queue_y]

@@ -1,0 +1,131 @@
+Layout runs
+===========
+
+Each row is one run that decided something. WNS and hold are the worst setup slack at SS and
+the worst hold slack at FF at the last stage reached, on extracted wires once routed, and TNS is
+the total negative setup slack there. Overflow is that of global route, and area is the cell
+area with the utilization of the core. A dash marks a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+   * - :doc:`layout_01_scan_enable_tree`, one trunk level
+     - 2026-12-25
+     - cmu_partition
+     - place
+     - -89.8 ps
+     - -23,632 ps
+     - -
+     - -
+     - -
+     - 57.3 %
+   * - :doc:`layout_01_scan_enable_tree`, trunks of six
+     - 2026-12-25
+     - cmu_partition
+     - place
+     - +0.8 ps
+     - 0
+     - -
+     - -
+     - -
+     - 57.3 %
+   * - :doc:`layout_02_inner_histogram_pins`, pins west
+     - 2026-12-25
+     - cmu_partition
+     - route
+     - +6.2 ps
+     - 0
+     - -1.4 ps
+     - 0
+     - 1,117
+     - 10,612 um2, 62.5 %
+   * - :doc:`layout_02_inner_histogram_pins`, column moved east
+     - 2026-12-25
+     - cmu_partition
+     - route
+     - -17.4 ps (global route)
+     - -
+     - -5.0 ps (global route)
+     - 0
+     - 1,179
+     - -
+   * - :doc:`layout_02_inner_histogram_pins`, column mirrored
+     - 2026-12-25
+     - cmu_partition
+     - route
+     - +4.2 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 10,793 um2, 63.3 %
+   * - :doc:`layout_03_top_views`, placed views
+     - 2026-12-25
+     - genil_cmu
+     - grt
+     - -893.8 ps
+     - -1,481,872 ps
+     - -503.6 ps
+     - 0
+     - -
+     - 75.5 %
+   * - :doc:`layout_03_top_views`, routed views, latest register
+     - 2026-12-25
+     - genil_cmu
+     - final
+     - -30.2 ps
+     - -
+     - +8.9 ps
+     - 0
+     - 89
+     - 75.0 %
+   * - :doc:`layout_04_partition_abstract`, drawn wires in the abstract
+     - 2026-12-25
+     - genil_cmu
+     - final
+     - +1.6 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 3,819
+     - 74.8 %
+   * - :doc:`layout_04_partition_abstract`, obstructions only
+     - 2026-12-25
+     - genil_cmu
+     - final
+     - +0.6 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 1
+     - 74.8 %
+   * - :doc:`layout_05_both_levels_routed`
+     - 2026-12-25
+     - cmu_partition
+     - final
+     - +5.8 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 10,681 um2, 62.8 %
+   * - :doc:`layout_05_both_levels_routed`
+     - 2026-12-25
+     - genil_cmu
+     - final
+     - +2.3 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0
+     - 2,703 um2, 74.8 %
