@@ -230,7 +230,7 @@ Partition layout
 The partition is drawn as placed on the west, with the long edges vertical:
 
 - Port buses are on the west (outer) long edge, local port 0 at the south end, about 26 um a port. The 648 port pins use about 15% of the M4 tracks of a 210 um edge.
-- Eight 33.6 um histogram macros need 269 um and do not fit in one 210 um column (R10). They stand in two staggered columns of four, at a pitch of two port bands, each macro within about one band of its port. Their pins (all on the macro's left edge, M4) face the histogram logic in the channel to their west.
+- Eight 33.6 um histogram macros need 269 um and do not fit in one 210 um column (R10). They stand in two staggered columns of four, at a pitch of two port bands, each macro within about one band of its port. The outer column's pins (all on the macro's left edge, M4) face the histogram logic in the channel to its west. The inner column is mirrored, so its pins face east to the logic between the columns. With its pins facing west that column's pin edge met the back of the outer column's logic and routed with over 1,100 violations (run record *Inner histogram column and its pins*).
 - The estimators and pacers fill the middle. The two log SRAMs and the register block are near the inner edge.
 - The east (inner) long edge carries the summaries, global level, register bus, BIST and test signals, with the clock at its middle.
 

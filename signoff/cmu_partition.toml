@@ -79,6 +79,14 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# The partition is tested where it stands in the top's bench, which also needs the top's memories.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
