@@ -217,15 +217,22 @@ CHECK_STAGE ?= route
 .PHONY: check-partition check-top
 check-partition: $(PART_DIR)/$(CHECK_STAGE).odb
 	@echo "checks: $(PARTITION) $(CHECK_STAGE)"
+	@rm -f $(PART_DIR)/$(CHECK_STAGE).checks
 	@($(part_env) STAGE=$(CHECK_STAGE) \
 	  $(call run_pnr,flow/check.tcl,$(LOGS)/$(PARTITION).check.log)) || true
 	@cat $(PART_DIR)/$(CHECK_STAGE).checks
 	@! grep -q ' FAIL ' $(PART_DIR)/$(CHECK_STAGE).checks
 check-top: $(TOP_DIR)/$(CHECK_STAGE).odb
 	@echo "checks: $(TOP) $(CHECK_STAGE)"
+	@rm -f $(TOP_DIR)/$(CHECK_STAGE).checks
 	@($(top_env) STAGE=$(CHECK_STAGE) $(call run_pnr,flow/check.tcl,$(LOGS)/$(TOP).check.log)) || true
 	@cat $(TOP_DIR)/$(CHECK_STAGE).checks
 	@! grep -q ' FAIL ' $(TOP_DIR)/$(CHECK_STAGE).checks
+
+# The test command of a landing: function, flow, early sign-off and the own checks.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
 
 ci-flow: check-tools
 	$(MAKE) $(PART_DIR)/route.odb views
@@ -305,3 +312,20 @@ $(EQUIV_DIR)/%/pass: $(FLOW)/%/$(EQUIV_STAGE).odb scripts/equiv_netlist.tcl $(EQ
 	@$(call equiv_job,$(@D),$*,$(equiv_clocks_$*),$(equiv_control_$*))
 	@$(call run_equiv,$(@D))
 	@touch $@
+
+# FLOORPLAN CHECK
+# Both levels' layouts of the check stage are held to the plan's floorplan, layer and scan targets,
+# with the routing layers that the flow gives each level.
+FLOORPLAN_DIR := build/fpcheck
+floorplan_layers = $(or $(patsubst ROUTING_LAYERS=%,%,$(filter ROUTING_LAYERS=%,$(1))),$(error no ROUTING_LAYERS in $(2)))
+check_floorplan = echo "floorplan check: $(2) $(CHECK_STAGE)" && python3 scripts/check_floorplan.py $(1) \
+  $(FLOW)/$(2)/$(CHECK_STAGE).def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(5)) \
+  --routing-layers $(call floorplan_layers,$(3),$(4)) 2>&1 | tee $(FLOORPLAN_DIR)/$(2).$(CHECK_STAGE).txt
+
+.PHONY: check-floorplan
+check-floorplan:
+	@mkdir -p $(FLOORPLAN_DIR)
+	@status=0; \
+	$(call check_floorplan,partition,$(PARTITION),$(part_env),part_env) || status=1; \
+	$(call check_floorplan,top,$(TOP),$(top_env),top_env,$(PART_LEF)) || status=1; \
+	exit $$status

@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 cases=tests/cases
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
-lefs=(--lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$kit/fakeregfile_128x64.lef" --lef "$kit/fakeram_256x64.lef"
+lefs=(--lef "$kit/asap7_tech_1x_201209.lef" --lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$kit/fakeregfile_128x64.lef" --lef "$kit/fakeram_256x64.lef"
       --lef "$kit/fakeram_256x128.lef" --lef "$kit/fakeram7_2048x39.lef" --lef "$cases/cmu_partition_abstract.lef")
 errors=0
 
@@ -50,6 +50,23 @@ expect 1 "FAIL floorplan: cannot read" partition $cases/floorplan_partition_abse
 expect 1 "FAIL routing_layers" python3 scripts/check_floorplan.py partition $cases/floorplan_partition_reduced.def "${lefs[@]}" \
   --routing-layers M2-M7 --utilization 14
 
+# The small hand-made cases below hold only what their rule needs, so they fail other items too.
+expect 1 "FAIL macro_orientation: 1 histogram macros off their column's orientation (outer N, that is R0, pins west; inner FN, that is MY, pins east), such as g_port_2__u_port.u_histogram.u_ram.u_macro FN in the outer column" \
+  partition $cases/floorplan_partition_outer_mirrored.def --utilization 14
+expect 1 "FAIL macro_ports: 2 histogram macros more than one port band (26.2 um) from their port, such as g_port_0__u_port.u_histogram.u_ram.u_macro +157.0 um" \
+  partition $cases/floorplan_partition_port_far.def --utilization 14
+expect 1 "FAIL supply_pins: 2 supply pins (VDD, VSS), wanted for power and ground on M6; VDD has shapes on M5 only" \
+  partition $cases/floorplan_partition_supply_layer.def --utilization 14
+expect 1 "FAIL chain_count: 1 chains of this level from scan_in to scan_out (16 planned, 0 to 15), 0 through partitions; scan_in[0]: scan_out[1]" \
+  partition $cases/floorplan_partition_chain_crossed.def --utilization 14
+expect 1 "FAIL wire_layers: 1 of 2 wired signal nets reach above M6 (wires and vias; above it only supply), such as high on M7" \
+  partition $cases/floorplan_partition_wire_layer.def --utilization 14
+expect 1 "FAIL m6_wires: the partition 99.9% of its M6 tracks free of signal wires, 1 signal shapes in its bands" \
+  partition $cases/floorplan_partition_band_wire.def --utilization 14
+expect 1 "FAIL m6_wires: the partition 0.0% of its M6 tracks free of signal wires, 0 signal shapes in its bands" \
+  partition $cases/floorplan_partition_tracks_taken.def --utilization 14
+expect 1 "FAIL floorplan: via VIA5X is in neither the DEF nor a LEF" partition $cases/floorplan_partition_unknown_via.def
+
 # TOP FLOORPLAN
 top() { python3 scripts/check_floorplan.py top "$@" "${lefs[@]}" --routing-layers M2-M7; }
 expect 0 "PASS floorplan top" top $cases/floorplan_top_reduced.def
@@ -58,6 +75,17 @@ expect 1 "FAIL port_order" top $cases/floorplan_top_order.def
 expect 1 "FAIL pin_sides" top $cases/floorplan_top_side.def
 expect 1 "FAIL spine_macros" top $cases/floorplan_top_spine.def
 expect 1 "FAIL m6_bands" top $cases/floorplan_top_bands.def
+expect 1 "FAIL supply_pins: 2 supply pins (VDD, VSS), wanted for power and ground on M9; VDD has shapes on M8 only" \
+  top $cases/floorplan_top_supply_layer.def
+expect 1 "FAIL pin_layers: 1 signal pins above M7, such as tap_tdo on M9" top $cases/floorplan_top_pin_layer.def
+expect 1 "FAIL chain_count: 1 chains of this level from scan_in to scan_out (8 planned, 64 to 71), 1 through partitions; scan_in[67]: fork or break after 1 flops (0 next stops)" \
+  top $cases/floorplan_top_mux_break.def
+expect 1 "FAIL chain_count: 1 chains of this level from scan_in to scan_out (8 planned, 64 to 71), 1 through partitions; scan_in[5] passes u_part1 chain 5" \
+  top $cases/floorplan_top_partition_chain.def
+expect 1 "FAIL wire_layers: 1 of 1 wired signal nets reach above M7 (wires and vias; above it only supply), such as over on M8" \
+  top $cases/floorplan_top_wire_layer.def
+expect 1 "FAIL m6_wires: u_part0 100.0% of its M6 tracks free of signal wires, 1 signal shapes in its bands" \
+  top $cases/floorplan_top_band_wire.def
 expect 1 "FAIL floorplan: no LEF gives the masters cmu_partition" python3 scripts/check_floorplan.py top \
   $cases/floorplan_top_reduced.def --lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" --routing-layers M2-M7
 

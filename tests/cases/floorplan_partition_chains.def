@@ -7,13 +7,13 @@ DIEAREA ( 0 0 ) ( 124000 210000 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 2296 BY 777 STEP 54 270 ;
 COMPONENTS 67 ;
     - g_port_0__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 16416 0 ) N ;
-    - g_port_1__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 22680 ) N ;
+    - g_port_1__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 22680 ) FN ;
     - g_port_2__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 16416 48600 ) N ;
-    - g_port_3__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 75600 ) N ;
+    - g_port_3__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 75600 ) FN ;
     - g_port_4__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 16416 101520 ) N ;
-    - g_port_5__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 127440 ) N ;
+    - g_port_5__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 127440 ) FN ;
     - g_port_6__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 16416 153360 ) N ;
-    - g_port_7__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 162000 ) N ;
+    - g_port_7__u_port.u_histogram.u_ram.u_macro fakeregfile_128x64 + FIXED ( 43200 162000 ) FN ;
     - u_log.g_bank_0__u_ram.u_macro fakeram_256x64 + FIXED ( 90720 42000 ) N ;
     - u_log.g_bank_1__u_ram.u_macro fakeram_256x64 + FIXED ( 90720 126000 ) N ;
     - chain0_flop0 SDFHx1_ASAP7_75t_L + PLACED ( 66000 6000 ) N ;
@@ -74,7 +74,7 @@ COMPONENTS 67 ;
     - tap_6 TAPCELL_ASAP7_75t_L + FIXED ( 60000 160000 ) N ;
     - tap_7 TAPCELL_ASAP7_75t_L + FIXED ( 60000 185000 ) N ;
 END COMPONENTS
-PINS 75 ;
+PINS 77 ;
     - port_evt_valid[0] + NET port_evt_valid[0] + DIRECTION INPUT + USE SIGNAL
         + PORT + LAYER M4 ( -36 -36 ) ( 36 36 ) + PLACED ( 0 4000 ) N ;
     - port_evt_data[0] + NET port_evt_data[0] + DIRECTION INPUT + USE SIGNAL
@@ -225,6 +225,10 @@ PINS 75 ;
         + PORT + LAYER M4 ( -36 -36 ) ( 36 36 ) + PLACED ( 124000 150000 ) N ;
     - scan_out[15] + NET scan_out[15] + DIRECTION INPUT + USE SIGNAL
         + PORT + LAYER M4 ( -36 -36 ) ( 36 36 ) + PLACED ( 124000 151000 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+        + PORT + LAYER M6 ( -16 -144 ) ( 16 144 ) + FIXED ( 62000 18000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+        + PORT + LAYER M6 ( -16 -144 ) ( 16 144 ) + FIXED ( 62000 22000 ) N ;
 END PINS
 BLOCKAGES 11 ;
     - LAYER M6 RECT ( 0 6776 ) ( 124000 13112 ) ;
@@ -239,6 +243,12 @@ BLOCKAGES 11 ;
     - LAYER M6 RECT ( 0 177848 ) ( 124000 184184 ) ;
     - LAYER M6 RECT ( 0 196856 ) ( 124000 203192 ) ;
 END BLOCKAGES
+SPECIALNETS 2 ;
+    - VDD ( PIN VDD ) + USE POWER
+      + ROUTED M6 288 + SHAPE STRIPE ( 0 18000 ) ( 124000 18000 ) ;
+    - VSS ( PIN VSS ) + USE GROUND
+      + ROUTED M6 288 + SHAPE STRIPE ( 0 22000 ) ( 124000 22000 ) ;
+END SPECIALNETS
 NETS 65 ;
     - chain0_n_chain0_flop0 ( PIN scan_in[0] ) ( chain0_flop0 SI ) + USE SIGNAL ;
     - chain0_n_chain0_flop1 ( chain0_flop0 QN ) ( chain0_flop1 SI ) + USE SIGNAL ;
