@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Runs every check of a landing and ends with one line of counts.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# An own check passes only when the sign-off command gave a verdict other than FAIL or ERROR.
+signoff_check() {
+  local out=$1
+  shift
+  mkdir -p "$out"
+  signoff run "$@" --out "$out" 2>&1 | tee "$out.log" | tail -n 40
+  local status=${PIPESTATUS[0]}
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log" && [ "$status" -eq 0 ]
+}
+
+# FUNCTION
+for level in cmu_partition genil_cmu; do
+  check "function $level" signoff_check build/signoff/ci-$level signoff/$level.toml --only lock,design,bench -j 4
+done
+
+# OWN CHECKS OF THE CHECKS
+check "own checks fail on bad inputs" bash scripts/test_checks.sh
+
+# FLOW AT FULL SIZE
+check "flow" make ci-flow
+
+# EQUIVALENCE OF THE LAST NETLISTS
+check "equivalence" make equiv
+
+# FOUR-STATE RESET
+check "reset check" make reset-check
+
+# CONSTRAINTS AND TAPS ON THE PLACED LEVELS
+for level in cmu_partition genil_cmu; do
+  check "early $level" signoff_check build/signoff/early-$level signoff/$level.toml --early build/flow/$level/place.def -j 4
+done
+
+# FLOORPLAN AND SCAN TARGETS
+check "floorplan" make check-floorplan
+
+# VT MIX
+for level in cmu_partition genil_cmu; do
+  check "vt $level" python3 scripts/count_vt.py build/flow/$level/route.def
+done
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
