@@ -3,7 +3,7 @@ module genil_cmu_tb;
 
   localparam int       Q = cmu_pkg::QUEUES_PER_PORT;
   localparam bit [5:0] NODE = 6'd5;
-  localparam int       RING_BOUND = 64;         // clk_ring cycles from request to response
+  localparam int       RING_BOUND = 40;         // clk_ring cycles from a request's head to its response
   localparam int       REPORT_BOUND = 160;      // core cycles from a source's first report to its message
   localparam int       MAX_HYPS = 128;
 
@@ -77,6 +77,32 @@ module genil_cmu_tb;
     .scan_en        (1'b0),
     .test_mode      (1'b0)
   );
+
+  // PIN DRIVERS
+  // Tests set these and module processes drive the pins. Verilator wakes neither the design's
+  // combinational logic nor an @(signal) process for a write from a class task, so a TMS written
+  // there reached the TAP's next-state logic one tck edge late.
+  bit   rst_core_set = 0;
+  bit   rst_ring_set = 0;
+  bit   trst_set = 0;
+  bit   tms_set = 1;
+  bit   tdi_set = 0;
+  event resets_changed;
+  int   ring_awake = 0;                 // clk_ring rising edges since rst_ring_n rose
+
+  always @(resets_changed) begin
+    rst_core_n = rst_core_set;
+    rst_ring_n = rst_ring_set;
+    trst_n = trst_set;
+  end
+
+  always @(negedge tck) begin
+    tap_tms = tms_set;
+    tap_tdi = tdi_set;
+  end
+
+  always @(posedge clk_ring)
+    ring_awake = rst_ring_n ? ring_awake + 1 : 0;
 
   // RESULTS
   string  test_name = "workload";
@@ -209,6 +235,12 @@ module genil_cmu_tb;
     hist_close_at = release_cyc + 4;
     tbl.init();
     tbl.check_reports = !pace_failed;
+    // The tick and the table walk start when BIST ends, and the first credit word can lag that
+    // by a few cycles.
+    if (bist_quiet) begin
+      tick_base = release_cyc - 8;
+      walk_end = release_cyc + 2040;
+    end
     messages = 0;
     msg_throttles = 0;
     msg_releases = 0;
@@ -463,11 +495,12 @@ module genil_cmu_tb;
   endfunction
 
   // CORE SIDE: CHECK AT THE FALLING EDGE, THEN DRIVE THE NEXT EDGE'S INPUTS
-  bit        thr_ready_auto = 1;          // ready chosen by the test
   int        thr_ready_pct = 100;
   bit        thr_prev_stall = 0;
   bit [127:0] thr_prev_data;
   bit        bist_quiet = 0;              // BIST is known to run
+  longint    walk_end = -1;               // no message before this cycle
+  bit        tick_tight = 0;              // messages must carry a tick at most two behind
   longint    core_reset_at = -1;
   longint    messages = 0;
   longint    msg_throttles = 0;
@@ -504,8 +537,8 @@ module genil_cmu_tb;
       if (thr_valid)
         fail("thr_valid high in core reset");
     end
-    if (bist_quiet && pace_state == PACE_FIRST && thr_valid)
-      fail("thr_valid high while BIST runs");
+    if (thr_valid && ((bist_quiet && pace_state == PACE_FIRST) || cyc < walk_end))
+      fail("thr_valid high while BIST runs or the source table is initialized");
 
     if (credit_watch_port >= 0 && credit_watch_cyc < 0 &&
         port_credit[16*credit_watch_port + 2*credit_watch_class +: 2] == 2'(credit_watch_value))
@@ -514,16 +547,16 @@ module genil_cmu_tb;
       first_valid_cyc = cyc;
 
     // throttle stream
-    if (thr_prev_stall && rst_core_n) begin
+    // rst_core_set rather than the pin, which its process may drive later in this time step
+    if (thr_prev_stall && rst_core_set) begin
       if (!thr_valid)
         fail("thr_valid dropped before the message was taken");
       else if (thr_data != thr_prev_data)
         fail("thr_data changed while thr_ready was low");
     end
-    if (thr_ready_auto)
-      thr_ready = ($urandom_range(99) < thr_ready_pct);
-    take = thr_valid && thr_ready && rst_core_n;
-    thr_prev_stall = thr_valid && !thr_ready && rst_core_n;
+    thr_ready = ($urandom_range(99) < thr_ready_pct);
+    take = thr_valid && thr_ready && rst_core_set;
+    thr_prev_stall = thr_valid && !thr_ready && rst_core_set;
     thr_prev_data = thr_data;
     if (take) begin
       messages++;
@@ -537,6 +570,8 @@ module genil_cmu_tb;
                  thr_data[53:39], now_tick(), thr_data[61:54]);
       if (alt_until >= 0 && cyc > alt_until)
         top_alt_clear();
+      if (tick_tight && ((now_tick() - int'(thr_data[53:39])) & 16'h7FFF) > 2)
+        fail($sformatf("message tick %0d, %0d now", thr_data[53:39], now_tick()));
       err = tbl.apply(thr_data, cyc, now_tick(), holdoff, quiet, rate_step, rate_up, sweep_on, holdoff_alt,
                       quiet_alt, rate_step_alt, rate_up_alt, sweep_alt);
       if (err != "")
@@ -594,6 +629,7 @@ module genil_cmu_tb;
     bit [1:0]  status;
     bit [31:0] rdata;
     bit        returned;                  // came back unchanged because the node was busy
+    bit        answered;                  // response or returned head seen
     bit        lost;
     longint    sent_rcyc;
     longint    sent_cyc;
@@ -613,6 +649,7 @@ module genil_cmu_tb;
   int         idle_run = 0;
   longint     foreign_sent = 0;
   longint     foreign_seen = 0;
+  longint     dropped_sent = 0;           // words sent while the node was in reset
   int         ring_max_delay = 0;
   int         ring_max_rsp = 0;
   bit         ring_trace = 0;
@@ -645,8 +682,10 @@ module genil_cmu_tb;
       return;
     end
 
+    // the head is sampled at the rising edge after the one counted in sent_rcyc
     for (int s = 0; s < 2; s++)
-      if (slot[s].active && slot[s].sent && !slot[s].done && rcyc - slot[s].sent_rcyc > RING_BOUND) begin
+      if (slot[s].active && slot[s].sent && !slot[s].done && !slot[s].answered &&
+          rcyc - slot[s].sent_rcyc - 1 > RING_BOUND) begin
         fail($sformatf("no response to %s of %04h within %0d ring cycles",
                        slot[s].write ? "write" : "read", slot[s].addr, RING_BOUND));
         slot[s].lost = 1;
@@ -703,6 +742,7 @@ module genil_cmu_tb;
           if (w.data == request_head(slot[s].write, slot[s].addr, slot[s].tag)) begin
             matched = 1;
             slot[s].returned = 1;
+            slot[s].answered = 1;
             if (slot[s].write) begin
               rsp_slot = s;
               rsp_data_due = 1;
@@ -715,10 +755,11 @@ module genil_cmu_tb;
             if (w.data[24] != slot[s].write || w.data[15:0] != slot[s].addr)
               fail($sformatf("response %08h does not copy its request", w.data));
             slot[s].status = w.data[23:22];
+            slot[s].answered = 1;
             if (w.data[23:22] == 2'd3)
               fail($sformatf("response %08h with status 3", w.data));
-            if (int'(rcyc - slot[s].sent_rcyc) > ring_max_rsp)
-              ring_max_rsp = int'(rcyc - slot[s].sent_rcyc);
+            if (int'(rcyc - slot[s].sent_rcyc - 1) > ring_max_rsp)
+              ring_max_rsp = int'(rcyc - slot[s].sent_rcyc - 1);
             if (!slot[s].write) begin
               rsp_slot = s;
               rsp_data_due = 1;
@@ -760,9 +801,18 @@ module genil_cmu_tb;
     ring_in_valid = 0;
     ring_in_head = 0;
     ring_in_data = $urandom;
-    if (!rst_ring_n) begin
+
+    // Until the third rising edge after the ring reset the node drops every word, so words for
+    // the node and for others are sent here and must never come out.
+    if (!rst_ring_n || ring_awake < 2) begin
       tx_words.delete();
       tx_forward.delete();
+      ring_in_valid = $urandom_range(1);
+      ring_in_head = $urandom_range(1);
+      if ($urandom_range(1))
+        ring_in_data[31:16] = {1'b0, NODE, 1'($urandom_range(1)), 2'b00, 6'(56 + $urandom_range(7))};
+      if (ring_in_valid)
+        dropped_sent++;
       return;
     end
 
@@ -1117,10 +1167,13 @@ module genil_cmu_tb;
     endtask
 
     // TEST PORT
+    // The values are handed over while tck is high, and the falling edge drives them.
     static task tap_step(bit tms, bit tdi, output bit tdo);
+      if (!tck)
+        @(posedge tck);
+      tms_set = tms;
+      tdi_set = tdi;
       @(negedge tck);
-      tap_tms = tms;
-      tap_tdi = tdi;
       @(posedge tck);
       tdo = tap_tdo;
     endtask
@@ -1189,7 +1242,7 @@ module genil_cmu_tb;
     static task pulse_resets(bit core, bit ring, bit test, real hold_ns = 0.0);
       real length = test ? 40.0 : 16.0;
       if (core) begin
-        rst_core_n = 0;
+        rst_core_set = 0;
         core_reset_at = cyc;
         hist_ignore = 1;
         hist.reset_all();
@@ -1198,9 +1251,10 @@ module genil_cmu_tb;
         tbl.init();
       end
       if (ring)
-        rst_ring_n = 0;
+        rst_ring_set = 0;
       if (test)
-        trst_n = 0;
+        trst_set = 0;
+      -> resets_changed;
       if (hold_ns > 0.0) begin
         #(length - hold_ns);
         tr_hold = 1;
@@ -1208,15 +1262,16 @@ module genil_cmu_tb;
       end else
         #(length);
       if (core) begin
-        rst_core_n = 1;
+        rst_core_set = 1;
         tick_base = cyc + 2;
       end
       if (ring)
-        rst_ring_n = 1;
+        rst_ring_set = 1;
       if (test) begin
-        trst_n = 1;
-        tap_tms = 1;
+        trst_set = 1;
+        tms_set = 1;
       end
+      -> resets_changed;
     endtask
 
     static task wait_release();
@@ -1668,8 +1723,7 @@ module genil_cmu_tb;
       reg_write(16'h0004, 0);
 
       // queue full with thr_ready low
-      thr_ready_auto = 0;
-      thr_ready = 0;
+      thr_ready_pct = 0;
       for (int k = 0; k < PORTS; k++) begin
         tr_kind[k] = PAT_RAND;
         tr_nset[k] = 1;
@@ -1694,7 +1748,6 @@ module genil_cmu_tb;
         fail($sformatf("free entries %0d with thr_ready low", data[11:3]));
       tr_hold = 1;
       core_cycles(20);
-      thr_ready_auto = 1;
       thr_ready_pct = 60;
       wait_messages_drained(8000);
       thr_ready_pct = 100;
@@ -1940,12 +1993,13 @@ module genil_cmu_tb;
         expect_read(16'(16'h8000 + 2 * s), 32'h000000FF, "table low word");
         expect_read(16'(16'h8000 + 2 * s + 1), 32'h0, "table high word");
       end
-      // with the sweep on and nothing to raise, and with it off
+      // with the sweep on and nothing to raise it may hold up to three entries, with it off none
       for (int on = 1; on >= 0; on--) begin
         reg_write(16'h0004, on);
         core_cycles(20);
         read_ok(16'h0001, data);
-        if (data != {20'd0, 9'd256, 2'b00, 1'b1})
+        if (data[31:12] != '0 || data[2:0] != 3'b001 || data[11:3] > 9'd256 ||
+            data[11:3] < (on ? 9'd253 : 9'd256))
           fail($sformatf("STATUS %08h when idle with the sweep %s", data, on ? "on" : "off"));
       end
 
@@ -1967,8 +2021,8 @@ module genil_cmu_tb;
     static task tap_checks();
       bit [3:0]  cap;
       bit [63:0] dout;
-      bit [3:0]  unused [10] = '{4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1010,
-                                 4'b1100, 4'b1110};
+      bit [3:0]  unused [12] = '{4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1010,
+                                 4'b1011, 4'b1100, 4'b1101, 4'b1110};
       tap_logic_reset();
       tap_dr(32, 0, dout);
       if (dout[31:0] != 32'h14A10001)
@@ -1981,6 +2035,8 @@ module genil_cmu_tb;
         fail($sformatf("BYPASS shifted %09b", dout[8:0]));
       foreach (unused[i]) begin
         tap_ir(unused[i], cap);
+        if (cap != 4'b0101)
+          fail($sformatf("instruction capture %04b before code %04b", cap, unused[i]));
         tap_dr(6, 64'h2D, dout);
         if (dout[5:0] != 6'(64'h2D << 1))
           fail($sformatf("code %04b is not BYPASS: %06b", unused[i], dout[5:0]));
@@ -1989,6 +2045,20 @@ module genil_cmu_tb;
       tap_dr(32, 0, dout);
       if (dout[31:0] != 32'h14A10001)
         fail($sformatf("IDCODE %08h", dout[31:0]));
+    endtask
+
+    static task expect_zero(bit [15:0] addr, string what);
+      bit [31:0] data;
+      read_ok(addr, data);
+      if (data != 0)
+        fail($sformatf("%s reads %0d after BIST", what, data));
+    endtask
+
+    static task expect_counting(bit [15:0] addr, string what);
+      bit [31:0] data;
+      read_ok(addr, data);
+      if (data == 0)
+        fail($sformatf("%s still 0 before BIST, so its clear is not checked", what));
     endtask
 
     static task test_bist();
@@ -2000,62 +2070,103 @@ module genil_cmu_tb;
       bit [3:0]  cap;
       bit [63:0] dout;
       longint    started;
+      longint    run;
       longint    total;
+      int        seen;
+      bit [15:0] kept [10] = '{16'h0002, 16'h0005, 16'h0006, 16'h0019, 16'h1002, 16'h1010, 16'h2014, 16'h2055,
+                               16'h3001, 16'h4011};
       start_up();
       tap_checks();
       bist_status(done, fails);
       if (done || fails != 0)
         fail("BIST status set before any run");
+
+      // configuration for the run to keep, and status counters for it to clear
+      reg_write(part_addr(0, 12'h002), 1);
       wait_table_ready();
       for (int p = 0; p < PARTS; p++)
         set_queue(p, 0, 300, 200, 20'hFFFFF, 20'hFFFFF, 0);
+      reg_write(16'h0002, 40);
+      reg_write(16'h0005, 32'h0C1830);
+      reg_write(16'h0006, 32'h11);
+      set_glb(1, 1, 200, 150);
+      set_rate(1, 1, 1, 10'h140);
+      reg_write(part_addr(2, 12'h001), 32'h00FAC688);
       for (int k = 0; k < PORTS; k++) begin
         tr_pct[k] = 70;
         depth_hi[k] = 600;
       end
       tr_hold = 0;
       core_cycles(300);
+      expect_counting(16'h0040, "DECISIONS");
+      expect_counting(16'h0041, "MESSAGES");
+      expect_counting(16'h0042, "SUPPRESSED");
+      expect_counting(part_addr(0, 12'h005), "LOG_DROPPED");
 
       // start under traffic
       bist_level(1, old);
+      started = cyc;
       if (old)
         fail("BIST start level read 1 before it was written");
       bist_quiet = 1;
       hist_ignore = 1;
       pace_restart();
-      started = cyc;
+      seen = releases_seen;
       core_cycles(100);
       reg_read(16'h0001, data, 0, status);
       if (status != 2) begin
         fail($sformatf("register read during BIST answered %0d, so BIST did not start", status));
         return;
       end
-      done = 0;
-      while (!done && cyc - started < 100000) begin
-        tap_idle(20);
-        bist_status(done, fails);
+
+      // The credit words restart when the run ends, so the test port is read once, afterwards.
+      while (releases_seen == seen && pace_state != PACE_OFF && cyc - started < 40000)
+        core_cycles(16);
+      if (releases_seen == seen) begin
+        fail("functional units did not restart after BIST");
+        return;
       end
-      note($sformatf("BIST done after about %0d cycles", cyc - started));
+      run = release_cyc - started;
+      note($sformatf("BIST run of %0d core cycles from Update-DR to the first credit word", run));
+      // allowance for the start level's synchronizer and the credit pipeline
+      if (run > 24000 + 12)
+        fail($sformatf("BIST took %0d core cycles", run));
+
+      // status counters cleared and configuration kept, read before the walk ends
+      expect_zero(part_addr(0, 12'h005), "LOG_DROPPED");
+      expect_zero(16'h0040, "DECISIONS");
+      expect_zero(16'h0041, "MESSAGES");
+      expect_zero(16'h0042, "SUPPRESSED");
+      read_ok(16'h0001, data);
+      if (data[2:0] != 3'b100)
+        fail($sformatf("STATUS %08h after BIST, during the table walk", data));
+      foreach (kept[i])
+        check_register(kept[i]);
+      bist_status(done, fails);
       if (!done)
-        fail("BIST never finished");
+        fail("BIST done not set after the run");
       if (fails != 0)
         fail($sformatf("BIST fail flags %011h", fails));
-      if (releases_seen == 0 || pace_state != PACE_LIVE)
-        fail("functional units did not restart after BIST");
       bist_quiet = 0;
-      read_ok(16'h0001, data);
-      if (!data[2] || data[1])
-        fail($sformatf("STATUS %08h after BIST", data));
+
+      // decisions after the walk carry ticks counted from the end of the run
+      tick_tight = 1;
       core_cycles(3000);
+      tick_tight = 0;
+      if (msg_throttles == 0)
+        fail("no throttle message after BIST");
+      tr_hold = 1;
+      core_cycles(40);
       read_ok(16'h0001, data);
-      if (!data[0] || data[11:3] != 256)
+      if (data[2:0] != 3'b101 || data[11:3] < 9'd253 || data[11:3] > 9'd256)
         fail($sformatf("STATUS %08h after the walk", data));
+      tr_hold = 0;
       core_cycles(300);
 
       // each reset alone with the start level still high: no second run
       pulse_resets(0, 1, 0);
-      core_cycles(50);
       expect_read(16'h0000, {24'h434D01, 8'(Q)}, "ID after ring reset");
+      core_cycles(50);
       tr_hold = 1;
       core_cycles(5);
       pulse_resets(1, 0, 0);
@@ -2068,6 +2179,7 @@ module genil_cmu_tb;
       bist_status(done, fails);
       if (done)
         fail("BIST done still set after core reset");
+      seen = releases_seen;
       pulse_resets(0, 0, 1);
       tap_logic_reset();
       tap_ir(4'b1000, cap);
@@ -2075,9 +2187,9 @@ module genil_cmu_tb;
       if (dout[0])
         fail("BIST start level survived trst_n");
       core_cycles(500);
-      read_ok(16'h0001, data);
-      if (data[1])
-        fail("BIST restarted");
+      reg_read(16'h0001, data, 0, status);
+      if (status != 0 || data[1] || releases_seen != seen)
+        fail($sformatf("STATUS read answered %0d, %08h after trst_n: BIST restarted", status, data));
       tr_hold = 1;
       core_cycles(40);
       hist_final(0, 7, 0, total);
@@ -2096,6 +2208,7 @@ module genil_cmu_tb;
       bit        a_lost;
       bit [1:0]  a_status;
       bit [31:0] a_data;
+      longint    release_rcyc;
       start_up();
       reg_rw(0, 16'h0002, 0, status, data);
       span = int'(slot[0].done_rcyc - slot[0].sent_rcyc);
@@ -2113,36 +2226,47 @@ module genil_cmu_tb;
             @(negedge clk_ring);
           #(0.61 * (k % 6));
           if (ring_trace)
-          $display("reset kind %0d at ring %0d offset %0d", kind, rcyc, k);
-        pulse_resets(kind != 1, kind != 0, 0);
-        if (ring_trace)
-          $display("release at ring %0d", rcyc);
-          @(negedge clk_ring);
+            $display("reset kind %0d at ring %0d offset %0d", kind, rcyc, k);
+          pulse_resets(kind != 1, kind != 0, 0);
+          release_rcyc = rcyc;
+
+          // The next access goes at once. After a ring reset the driver holds it until its head
+          // meets the third rising edge, and sends words that must be dropped before that.
           ring_start(1, 0, 16'h0000, 0);
           ring_wait(1);
           ring_wait(0);
           a_lost = slot[0].lost;
-        a_status = slot[0].status;
-        a_data = slot[0].rdata;
-        // the access that met the reset
-        if (!a_lost && a_status == 0 && !write && kind == 1 && a_data != 32'(quiet))
-          fail($sformatf("read cut by reset returned %08h", a_data));
-        if (!a_lost && a_status == 1)
-          fail("access cut by reset answered RETRY");
-        if (kind == 1 && !a_lost && a_status == 2)
-          fail("ring reset alone made the core answer ERROR");
-        // the access in the first cycle after the reset, sent again if the node was still busy
-        for (int i = 0; i < 4 && slot[1].returned; i++) begin
-          ring_start(1, 0, 16'h0000, 0);
-          ring_wait(1);
-        end
-        if (slot[1].returned || slot[1].lost)
-          fail($sformatf("access sent in the first ring cycle after reset kind %0d was not answered", kind));
-        else if (slot[1].status == 0 && slot[1].rdata != {24'h434D01, 8'(Q)})
-          fail($sformatf("first read after the reset returned %08h", slot[1].rdata));
-        else if (slot[1].status == 1)
-          fail("first read after the reset answered RETRY");
-        // write once and no replay
+          a_status = slot[0].status;
+          a_data = slot[0].rdata;
+          if (kind != 0 && slot[1].sent_rcyc != release_rcyc + 2)
+            fail($sformatf("first access after the ring reset sent at ring edge %0d, release after edge %0d",
+                           slot[1].sent_rcyc + 1, release_rcyc));
+
+          // the access that met the reset
+          if (!a_lost && a_status == 0 && !write && kind == 1 && a_data != 32'(quiet))
+            fail($sformatf("read cut by reset returned %08h", a_data));
+          if (!a_lost && a_status == 1)
+            fail("access cut by reset answered RETRY");
+          if (kind == 1 && !a_lost && a_status == 2)
+            fail("ring reset alone made the core answer ERROR");
+
+          // the first access after the reset, answered exactly once
+          if (kind != 0 && slot[1].returned)
+            fail($sformatf("access at the third ring edge after reset kind %0d came back unanswered", kind));
+          for (int i = 0; i < 4 && kind == 0 && slot[1].returned; i++) begin
+            ring_start(1, 0, 16'h0000, 0);
+            ring_wait(1);
+          end
+          if (slot[1].returned || slot[1].lost)
+            fail($sformatf("first access after reset kind %0d was not answered", kind));
+          else if (slot[1].status == 0 && slot[1].rdata != {24'h434D01, 8'(Q)})
+            fail($sformatf("first read after the reset returned %08h", slot[1].rdata));
+          else if (slot[1].status == 1)
+            fail("first read after the reset answered RETRY");
+          else if (kind == 1 && slot[1].status == 2)
+            fail("first read after a ring reset alone answered ERROR");
+
+          // write once and no replay
           for (int i = 0; i < 20; i++) begin
             reg_rw(0, 16'h0002, 0, status, data);
             if (status == 0)
@@ -2162,6 +2286,7 @@ module genil_cmu_tb;
           expect_read(16'h0003, 32'(quiet), "QUIET");
           expect_read(16'h0002, 32'(value + 1000), "HOLDOFF");
         end
+      note($sformatf("%0d words sent to the ring node in reset, none came out", dropped_sent));
 
       // other nodes' packets with one idle slot between them
       foreign_on = 1;
@@ -2284,7 +2409,7 @@ module genil_cmu_tb;
   end
 
   initial begin
-    real limit_us = 4000.0;
+    real limit_us = 80.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail("watchdog expired");
