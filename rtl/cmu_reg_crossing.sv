@@ -43,7 +43,10 @@ module cmu_reg_crossing (
   logic        core_take;
 
   // RING SIDE SYNCHRONIZERS
-  cmu_sync #(.WIDTH(2)) u_ring_sync (
+  // After a ring reset alone the core is taken as running until its real state has passed the
+  // synchronizer. A request raised in that window against a core in reset is dropped with ERROR
+  // once the state arrives, and the core ignores it, because it has not seen the request low.
+  cmu_sync #(.WIDTH(2), .RESET_VALUE(2'b10)) u_ring_sync (
     .clk      (clk_ring),
     .rst_n    (ring_rst_n),
     .async_in ({core_rst_n, core_ack}),

@@ -1,6 +1,7 @@
 // Two-flop synchronizer for independent level signals.
 module cmu_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,8 +13,8 @@ module cmu_sync #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      meta <= '0;
-      sync_out <= '0;
+      meta <= RESET_VALUE;
+      sync_out <= RESET_VALUE;
     end else begin
       meta <= async_in;
       sync_out <= meta;
