@@ -19,6 +19,26 @@ area with the utilization of the core. A dash marks a figure that the run did no
      - overflow
      - DRC count
      - area
+   * - :doc:`synthesis_01_cell_count`
+     - 2026-12-25
+     - cmu_partition
+     - synth
+     - -101.5 ps (synthesis estimate)
+     - -32,118 ps
+     - -
+     - -
+     - -
+     - 61,292 cells, 8,288 um2
+   * - :doc:`synthesis_01_cell_count`
+     - 2026-12-25
+     - genil_cmu
+     - synth
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,600 cells, 1,534 um2
    * - :doc:`layout_01_scan_enable_tree`, one trunk level
      - 2026-12-25
      - cmu_partition

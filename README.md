@@ -1,0 +1,73 @@
+# Genil-CMU
+
+Genil-CMU is the telemetry and congestion management unit of a 32-port CXL switch, in ASAP7 at 1.41 GHz (709 ps). Every core cycle each port hands it a 64-bit event. The block bins the event's latency into a per-port histogram, tracks the depth of the port's queues with moving averages and hysteresis detectors, and paces the port with a 16-bit credit word. The top adds congestion up across all 32 ports, keeps rate state for 4,096 sources and sends throttle messages back to them on a 128-bit stream. Configuration and readout use the chip's register ring, and production test has full scan, memory BIST on all 43 macros and an IEEE 1149.1 test port. The block is four copies of one hardened partition (`cmu_partition`) around a top-level spine (`genil_cmu`).
+
+![Top level after routing](doc/layout_genil_cmu.png)
+
+The top after routing: the four partitions at the corners (the east pair mirrored), the source-table and throttle-queue memories on the spine. The picture is made by `make pictures` (flow/picture.py) from the GDS of the commit named in the table below.
+
+## Targets and results
+
+**Not signed off.** The sign-off command has not yet given SIGNOFF PASS at either level; what is open is listed below and in `signoff/pending`.
+
+| target | limit | cmu_partition | genil_cmu | from |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +5.8 ps | +2.3 ps | flow, routed and extracted, run *Both levels routed*, commit 8028ed6 |
+| hold at FF, 8 ps uncertainty | >= 0 | +8.6 ps | +8.5 ps | same run |
+| router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | same run |
+| SLVT share of cells | <= 35% | 24.6% | 7.7% | same run |
+| utilization | 62% (partition) | 62.8% | 74.8% (partitions as macros) | same run |
+| outline | 1.7:1 partition | 114.9 x 198.7 um (1.73:1) | 336.5 x 406.1 um | same run |
+| scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.26% | same run, `final.chains` |
+| synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 9,600 | run *First synthesis and the sizing parameter* |
+| events absorbed per cycle | 32 | 32.000 | | testbench `test=workload`, RTL, commit 0a47c93 |
+| depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency`, same commit |
+| congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency`, same commit |
+| static IR drop | 0.4% / 2.0% | not measured | not measured | |
+| clock-pin slew at TT | <= 60 ps | 108.8 ps (107 pins over) | not measured | sign-off run of commit 8028ed6's layout |
+| port registers within 5% of the mean clock | 35.4 ps | 44.5 ps (75 of 1,869 over) | not measured | same sign-off run |
+
+## What is closed and what is open
+
+Closed:
+
+- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes and the design review table (doc/design_review.rst).
+- RTL of both levels at full size, with `QUEUES_PER_PORT` at 8.
+- Self-checking testbench with a reference model: all eleven runs pass on the RTL in the simulator and in the sign-off command's bench check.
+- Flow from synthesis to routed GDS at both levels, with scan chains stitched by placement, partition views written one corner per session, and the floorplan, scan and Vt targets held by scripts/check_floorplan.py and scripts/count_vt.py.
+- Four-state reset check on the RTL and on the synthesized netlists, and equivalence of each level's routed netlist with the RTL.
+
+Open (each has a row in signoff/pending):
+
+- Clock-pin slew and port-register skew behind clock gates (above).
+- The top's supply pins are not on M9, so the bumps cannot be given to sign-off's IR analysis yet, and no IR figure exists.
+- Mutants and coverage have not been run to completion; gate-level simulation of the bench, power and IR wait for them.
+- Flat timing across the hierarchy, the scan shift simulation through every chain and the BIST simulation on the final netlists are not written yet.
+- The top level has not had a whole sign-off run.
+
+## Building
+
+```
+make synth        # both levels
+make route        # partition, its views, then the top, to routed DEF, ODB and GDS
+make pictures reports
+make ci           # the test command: what CI runs (see .ci/run)
+```
+
+Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, KLayout, OpenROAD for pictures, and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu.toml`.
+
+## Layout of the repository
+
+| folder | what |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; rtl/models/ holds behavioural models of the memories with the kit's pin names |
+| tb/ | testbench and reference model; tb/run.sh builds and runs it |
+| constraints/ | SDC by level and mode |
+| flow/ | layout stages in Tcl, one script per stage |
+| tools/ | tool command lines, synthesis script, hooks and tool notes |
+| signoff/ | sign-off configurations, the locked limits and signoff/pending |
+| designs/ | design descriptions for the sign-off command |
+| scripts/ | the project's own checks and the CI driver |
+| tests/ | reset-check harness and the bad inputs on which the own checks must fail |
+| doc/ | plan, interface, integration notes, design review |
+| runs/ | table of runs and a record of each run that decided something |
