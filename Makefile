@@ -203,13 +203,28 @@ $(TOP_DIR)/final.chains: $(TOP_DIR)/final.odb flow/report_chains.tcl flow/scan_c
 	@$(top_env) STAGE=final $(call run_pnr,flow/report_chains.tcl,$(LOGS)/$(TOP).chains.log)
 	@tail -n 7 $@
 
-$(PART_DIR)/final.clocks: $(PART_DIR)/final.odb flow/report_clocks.tcl
-	@$(part_env) STAGE=final $(call run_pnr,flow/report_clocks.tcl,$(LOGS)/$(PARTITION).clocks.log)
+# Clock latency, slew at every corner and port registers, timed in the functional mode.
+$(PART_DIR)/final.clocks: $(PART_DIR)/final.odb flow/report_clocks.tcl constraints/$(PARTITION)_func.sdc
+	@$(part_env) STAGE=final MODE_SDC=constraints/$(PARTITION)_func.sdc \
+	  $(call run_pnr,flow/report_clocks.tcl,$(LOGS)/$(PARTITION).clocks.log)
 	@cat $@
-$(TOP_DIR)/final.clocks: $(TOP_DIR)/final.odb $(PART_DIR)/final.clocks flow/report_clocks.tcl
-	@$(top_env) STAGE=final BLOCK_CLOCKS=$(PART_DIR)/final.clocks \
+$(TOP_DIR)/final.clocks: $(TOP_DIR)/final.odb $(PART_DIR)/final.clocks flow/report_clocks.tcl \
+  constraints/$(TOP)_func.sdc
+	@$(top_env) STAGE=final MODE_SDC=constraints/$(TOP)_func.sdc BLOCK_CLOCKS=$(PART_DIR)/final.clocks \
 	  $(call run_pnr,flow/report_clocks.tcl,$(LOGS)/$(TOP).clocks.log)
 	@cat $@
+
+# BUMPS
+# The top's bumps as sign-off's power sources, read from its grid. power-sources writes them
+# into the top's sign-off configuration.
+.PHONY: bumps power-sources
+bumps: $(TOP_DIR)/bumps.toml
+	@cat $<
+$(TOP_DIR)/bumps.toml: $(TOP_DIR)/final.odb flow/bumps.py
+	@python3 flow/bumps.py $(TOP_DIR)/final.def --out $@ > /dev/null
+power-sources: $(TOP_DIR)/bumps.toml
+	@python3 flow/bumps.py $(TOP_DIR)/final.def --update signoff/$(TOP).toml > /dev/null
+	@echo "bumps: [power] sources of signoff/$(TOP).toml written from $(TOP_DIR)/final.def"
 
 # CI
 # The flow runs at full size through detailed routing, then each level is held to its checks.
@@ -323,9 +338,22 @@ check_floorplan = echo "floorplan check: $(2) $(CHECK_STAGE)" && python3 scripts
   --routing-layers $(call floorplan_layers,$(3),$(4)) 2>&1 | tee $(FLOORPLAN_DIR)/$(2).$(CHECK_STAGE).txt
 
 .PHONY: check-floorplan
+# A failed item passes only while signoff/pending lists it as floorplan-LEVEL-ITEM, and only
+# when the check ran to its summary line.
+floorplan_report = $(FLOORPLAN_DIR)/$(1).$(CHECK_STAGE).txt
+floorplan_open = summary=$$(sed -n 's/^FAIL floorplan [a-z]*: \([0-9]*\) items failed$$/\1/p' $(floorplan_report)); \
+  items=$$(sed -n 's/^FAIL \([a-z_0-9]*\): .*/\1/p' $(floorplan_report)); \
+  if [ -z "$$summary" ] || [ "$$summary" -ne $$(printf '%s\n' $$items | grep -c .) ]; then \
+    echo "floorplan check of $(1) did not run to its end"; exit 1; fi; \
+  for item in $$items; do \
+    if grep -q "^floorplan-$(1)-$$item " signoff/pending; then echo "open: $(1) $$item is listed in signoff/pending"; \
+    else echo "not listed: $(1) $$item"; exit 1; fi; done
+
 check-floorplan:
 	@mkdir -p $(FLOORPLAN_DIR)
 	@status=0; \
-	$(call check_floorplan,partition,$(PARTITION),$(part_env),part_env) || status=1; \
-	$(call check_floorplan,top,$(TOP),$(top_env),top_env,$(PART_LEF)) || status=1; \
+	$(call check_floorplan,partition,$(PARTITION),$(part_env),part_env) \
+	  || ( $(call floorplan_open,$(PARTITION)) ) || status=1; \
+	$(call check_floorplan,top,$(TOP),$(top_env),top_env,$(PART_LEF)) \
+	  || ( $(call floorplan_open,$(TOP)) ) || status=1; \
 	exit $$status

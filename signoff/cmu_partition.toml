@@ -95,6 +95,16 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "the register bus is 32 bits wide, and no partition register holds bits above 23"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or asynchronous reset, so test mode changes nothing inside it; the port keeps the partition's test pins alike at every copy"
+
+[[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "each chain ends in a lockup latch that opens on the falling edge, ahead of its scan_out"
