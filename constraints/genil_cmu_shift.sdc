@@ -24,10 +24,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n trst_n}]
 # FUNCTIONAL CROSSINGS
 # In shift a flop takes SI, so the functional D inputs of the synchronizers and held-data registers carry nothing.
 # Their clocks are built as separate trees, and a hold check on D across them would only add buffers, so it is dropped.
-# Setup on those inputs and every path into SI, lockup latches included, stay timed.
+# Setup on those inputs and every path into SI, lockup latches included, stay timed. The cut starts at
+# registers, because a chain can enter a plain flop of the test port through its scan multiplexer and D.
 set core_data [get_pins -of_objects [all_registers -cells -edge_triggered -clock clk_core] -filter "lib_pin_name == D"]
 set ring_data [get_pins -of_objects [all_registers -cells -edge_triggered -clock clk_ring] -filter "lib_pin_name == D"]
 set test_data [get_pins -of_objects [all_registers -cells -edge_triggered -clock tck] -filter "lib_pin_name == D"]
-set_false_path -hold -from [get_clocks {clk_ring tck}] -to $core_data
-set_false_path -hold -from [get_clocks clk_core] -to $ring_data
-set_false_path -hold -from [get_clocks clk_core] -to $test_data
+set_false_path -hold -from [all_registers -clock {clk_ring tck}] -to $core_data
+set_false_path -hold -from [all_registers -clock clk_core] -to $ring_data
+set_false_path -hold -from [all_registers -clock clk_core] -to $test_data
