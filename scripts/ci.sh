@@ -34,7 +34,7 @@ signoff_check() {
 
 # FUNCTION
 for level in cmu_partition genil_cmu; do
-  check "function $level" signoff_check build/signoff/ci-$level signoff/$level.toml --only lock,design,bench -j 4
+  check "function $level" signoff_check build/signoff/ci-$level signoff/$level.toml --only lock,design,bench,mutants -j 6
 done
 
 # OWN CHECKS OF THE CHECKS
