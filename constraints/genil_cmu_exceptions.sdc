@@ -37,3 +37,11 @@ set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks tck]
 # A partition chain ends in a lockup latch that opens half a cycle late, up to 430 um from the scan pins,
 # and scan_out is strobed only in shift. Setup to scan_out is left out at core speed, and hold stays.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# SCAN INPUTS
+# Outside shift a scan input carries nothing: each of its paths ends at an SI pin of a flop that
+# takes D, and a top chain can start in another clock domain than the clock its budget is on.
+# The ports are therefore bounded by one shift period, as in shift, and hold stays timed. The
+# equivalence check (make equiv) proves the netlist with scan_en at 0 equal to the RTL, which
+# reads no scan input, so no functional path starts at these ports.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]

@@ -54,7 +54,7 @@ Top-level ports
      -
      - scan; chains 16p to 16p+15 belong to partition p, chains 64 to 71 to the top
 
-``scan_en`` and ``test_mode`` must be low in functional operation. ``test_mode`` holds the asynchronous reset of the reset synchronizers and of the test port inactive, so the internal resets come from the scan chains.
+``scan_en`` and ``test_mode`` must be low in functional operation. ``scan_out`` is valid only in scan shift, where the tester strobes it late in the 10 ns cycle, and is not sampled in any other mode. ``test_mode`` holds the asynchronous reset of the reset synchronizers and of the test port inactive, so the internal resets come from the scan chains.
 
 Parameters of ``genil_cmu``: ``RING_NODE`` (6 bits, node number on the ring, default 5) and ``IDCODE_MANUFACTURER`` (11 bits, default 0), both set at integration.
 
