@@ -1,0 +1,146 @@
+import argparse
+import csv
+import json
+import math
+import sys
+import tomllib
+from pathlib import Path
+
+# BUDGET
+# A partition's drop adds to the top's drop where the partition sits. Static drop grows with the
+# current, so at 1.25 times the workload's power each drop is 1.25 times as large. The shares
+# (0.4% and 2.0%) add up to the total, and 3% is 1.25 times 2.4%, so the sums fail only where a
+# share does; they are still checked, as the budget states them.
+TOTAL_PCT = 2.4
+PEAK_PCT = 3.0
+PEAK_POWER = 1.25
+GROUND_NETS = {"VSS", "GND", "VSSA", "GNDA"}
+
+
+class CannotRun(Exception):
+    pass
+
+
+def number(value, where):
+    if isinstance(value, dict):
+        value = value.get("value")
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise CannotRun(f"{where} is not a number: {value!r}")
+    if value < 0:
+        raise CannotRun(f"{where} is negative: {value}")
+    return float(value)
+
+
+def level_share(path):
+    """The level's limit on static drop, from its limits file."""
+    try:
+        with open(path, "rb") as stream:
+            limits = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    try:
+        return number(limits["limits"]["ir_drop_pct"], f"{path} [limits] ir_drop_pct")
+    except KeyError:
+        raise CannotRun(f"{path} has no [limits] ir_drop_pct")
+
+
+def from_report(report_path):
+    """The figure ir_drop_pct of a sign-off report, or None when the report has none."""
+    try:
+        report = json.loads(report_path.read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise CannotRun(f"cannot read {report_path}: {error}")
+    if not isinstance(report, dict) or not isinstance(report.get("figures"), dict):
+        raise CannotRun(f"{report_path} is no sign-off report: it has no figures")
+    figures = report["figures"]
+    check = report.get("checks", {}).get("ir", {})
+    if "ir_drop_pct" not in figures and isinstance(check, dict):
+        figures = check.get("figures") or {}
+    if "ir_drop_pct" in figures:
+        return number(figures["ir_drop_pct"], f"{report_path} ir_drop_pct"), report, check
+    return None, report, check
+
+
+def from_voltages(folder, supply_volts):
+    """The worst drop of the per-net voltage files, as a share of the supply."""
+    worst = None
+    for path in sorted(folder.glob("*.voltage.csv")):
+        net = path.name.removesuffix(".voltage.csv")
+        nominal = 0.0 if net.upper() in GROUND_NETS else supply_volts
+        try:
+            with open(path) as stream:
+                values = [float(row["Voltage"]) for row in csv.DictReader(stream)]
+        except (OSError, KeyError, ValueError) as error:
+            raise CannotRun(f"cannot read {path}: {error}")
+        if not values:
+            raise CannotRun(f"{path} has no voltages")
+        share = 100 * max(abs(value - nominal) for value in values) / supply_volts
+        worst = share if worst is None else max(worst, share)
+    return worst
+
+
+def level_drop(name, place, supply_volts):
+    """The static drop of one level's sign-off run, from its report or else its ir folder."""
+    place = Path(place)
+    report_path = place if place.suffix == ".json" else place / "report.json"
+    if not report_path.exists():
+        raise CannotRun(f"{name}: no sign-off report at {report_path}")
+    value, report, check = from_report(report_path)
+    if value is not None:
+        return value, f"{report_path} figure ir_drop_pct"
+    folder = report_path.parent / "ir"
+    if folder.is_dir() and any(folder.glob("*.voltage.csv")):
+        return from_voltages(folder, supply_volts), f"{folder} voltage files"
+    # Say why the run gave no figure, as its report tells it.
+    why = "the run has no ir check"
+    if "ir" in report.get("not_run", []):
+        why = "the run left the ir check out"
+    elif isinstance(check, dict) and check.get("items"):
+        item = check["items"][0]
+        why = f"the ir check is {check.get('status', 'without status')}: {item.get('text', '')}"
+    raise CannotRun(f"{name}: no IR figure in {report_path}, and no voltage files in {folder}; {why}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds both levels' static drop to the chip's IR budget.")
+    parser.add_argument("--partition", required=True, help="the partition's sign-off run folder or report.json")
+    parser.add_argument("--top", required=True, help="the top's sign-off run folder or report.json")
+    parser.add_argument("--partition-limits", default="signoff/cmu_partition.limits.toml")
+    parser.add_argument("--top-limits", default="signoff/genil_cmu.limits.toml")
+    parser.add_argument("--supply-volts", type=float, default=0.7,
+                        help="nominal supply, for drops read from voltage files alone")
+    arguments = parser.parse_args()
+
+    try:
+        shares = {"partition": level_share(arguments.partition_limits), "top": level_share(arguments.top_limits)}
+        drops = {}
+        for name in ("partition", "top"):
+            drops[name], source = level_drop(name, getattr(arguments, name), arguments.supply_volts)
+            print(f"{name}: {drops[name]:.3f}% from {source}")
+    except CannotRun as error:
+        print(f"FAIL ir share: {error}")
+        return 1
+
+    # CHECKS
+    failed = []
+    for name in ("partition", "top"):
+        verdict = "ok" if drops[name] <= shares[name] else "over"
+        print(f"{name} share: {drops[name]:.3f}% against {shares[name]:.2f}%: {verdict}")
+        if verdict == "over":
+            failed.append(f"{name} {drops[name]:.3f}% over its {shares[name]:.2f}%")
+    total = drops["partition"] + drops["top"]
+    peak = PEAK_POWER * total
+    for label, value, limit in (("workload", total, TOTAL_PCT), (f"{PEAK_POWER:g} times", peak, PEAK_PCT)):
+        verdict = "ok" if value <= limit else "over"
+        print(f"partition plus top at {label}: {value:.3f}% against {limit:.1f}%: {verdict}")
+        if verdict == "over":
+            failed.append(f"partition plus top {value:.3f}% at {label}, over {limit:.1f}%")
+    if failed:
+        print("FAIL ir share: " + "; ".join(failed))
+        return 1
+    print("PASS ir share")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
