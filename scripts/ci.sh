@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+mkdir -p build/signoff
 failures=()
 
 check() {
@@ -33,8 +34,14 @@ signoff_check() {
 }
 
 # FUNCTION
+# Both levels' bench and mutant runs go side by side, each on six cores.
 for level in cmu_partition genil_cmu; do
-  check "function $level" signoff_check build/signoff/ci-$level signoff/$level.toml --only lock,design,bench,mutants -j 6
+  (signoff_check build/signoff/ci-$level signoff/$level.toml --only lock,design,bench,mutants -j 6 \
+    > build/signoff/ci-$level.out 2>&1; echo $? > build/signoff/ci-$level.status) &
+done
+wait
+for level in cmu_partition genil_cmu; do
+  check "function $level" bash -c "cat build/signoff/ci-$level.out; [ \"\$(cat build/signoff/ci-$level.status)\" = 0 ]"
 done
 
 # OWN CHECKS OF THE CHECKS
