@@ -13,3 +13,9 @@ source [file join [file dirname [info script]] genil_cmu_ports.sdc]
 
 # EXCEPTIONS AT CORE SPEED
 source [file join [file dirname [info script]] genil_cmu_exceptions.sdc]
+
+# TEST CONTROLS
+# Left free here, the two test inputs reach flops of every clock. They are static in every mode
+# (the sign-off modes hold them by case analysis), so the flow bounds them by one shift period and
+# keeps their hold, which still repairs the shift paths.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # MEMORY CLOCK PINS
 # The tree builder would give the memories a tree of their own, clocked well ahead of the
 # registers, and hold repair would then pad every memory input. Their clock pins are taken off
-# before the tree is built and hung on its nearest leaf after.
+# before the tree is built and given a buffer of their own after, beside the register leaves.
 set memory_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     set mterm [$iterm getMTerm]
     if {$net ne "NULL" && ([$mterm getSigType] eq "CLOCK" || [regexp {^[rw]?clk$} [$mterm getName]])} {
-      lappend memory_pins [list $iterm [$net getName]]
+      dict lappend memory_pins [$inst getName] [list $iterm [$net getName]]
       $iterm disconnect
     }
   }
@@ -62,6 +62,15 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc net_driver_point {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -73,29 +82,58 @@ proc net_driver_point {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-foreach item $memory_pins {
-  lassign $item iterm name
+# Each memory gets a buffer on the net that feeds its nearest register leaf, so that it is
+# clocked with that leaf. Hung on the leaf itself, the 50 fF of a register file's two clock pins
+# slowed the leaf to 95 ps of slew at TT and put its registers 40 ps behind the others.
+set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set count 0
+dict for {memory pins} $memory_pins {
+  lassign [lindex $pins 0] first_pin name
   set net [$block findNet $name]
-  set leaves [tree_leaves $net]
-  if {[llength $leaves] == 0} {
-    set leaves [list $net]
-  }
-  set pin [$iterm getBBox]
+  set pin [$first_pin getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
+  foreach leaf [tree_leaves $net] {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
     lassign [net_driver_point $leaf] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best [[$driver findITerm A] getNet]
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  if {$best eq ""} {
+    set best $net
+  }
+
+  # The buffer starts just outside the halo on the pin's side, and legalizing finds its row.
+  set outline [[$block findInst $memory] getBBox]
+  set clearance [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+    set x [expr {[$outline xMin] - $clearance - [$memory_buffer getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + $clearance}]
+  }
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
+  set branch [odb::dbNet_create $block clknet_memory_$count]
+  $branch setSigType CLOCK
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $branch
+  foreach item $pins {
+    [lindex $item 0] connect $branch
+  }
+  incr count
 }
-puts "clock tree: [llength $memory_pins] memory clock pins hung on register leaves"
+global_connect
+puts "clock tree: $count memories on buffers of their own"
 
 # TIMING BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers once the tree stands, so the

@@ -6,12 +6,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M8 and M9 carry power alone. Each rail's M9 straps stand 50 um apart, under the bumps, and the
-# two rails alternate every 25 um. The cut pitches keep the vias between the upper straps at the
-# spacing that the rule deck asks for.
+# two rails alternate every 25 um. The M9 straps are the supply pins, where the bumps land. The
+# cut pitches keep the vias between the upper straps at the spacing that the rule deck asks for.
 set bump_pitch 50.0
 set rail_gap [expr {$bump_pitch / 2}]
 
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

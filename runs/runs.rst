@@ -149,3 +149,33 @@ area with the utilization of the core. A dash marks a figure that the run did no
      - 0
      - 0
      - 2,703 um2, 74.8 %
+   * - :doc:`layout_06_memory_clock_buffers`
+     - 2026-12-25
+     - cmu_partition
+     - final
+     - +7.5 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0
+     - 10,675 um2, 62.7 %
+   * - :doc:`layout_07_top_supply_pins`, M9 pins and memory buffers
+     - 2026-12-25
+     - genil_cmu
+     - final
+     - +21.4 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0
+     - 2,569 um2, 74.7 %
+   * - :doc:`layout_07_top_supply_pins`, crossing bounds from registers
+     - 2026-12-25
+     - genil_cmu
+     - grt
+     - -721.6 ps (global route)
+     - -269,160 ps
+     - +9.8 ps (global route)
+     - 0
+     - -
+     - 2,643 um2, 74.8 %

@@ -156,3 +156,37 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "latch"
 names = ["*lockup*"]
 reason = "a top chain takes a lockup latch at each change of clock domain"
+
+[power]
+# Written by 'make power-sources' (flow/bumps.py) from build/flow/genil_cmu/final.def:
+# one source for each bump, where the rail's M9 and M8 straps cross.
+sources.VDD = [
+  ["M9", 37.5, 37.5], ["M9", 87.5, 37.5], ["M9", 137.5, 37.5], ["M9", 187.5, 37.5],
+  ["M9", 237.5, 37.5], ["M9", 287.5, 37.5], ["M9", 37.5, 87.5], ["M9", 87.5, 87.5],
+  ["M9", 137.5, 87.5], ["M9", 187.5, 87.5], ["M9", 237.5, 87.5], ["M9", 287.5, 87.5],
+  ["M9", 37.5, 137.5], ["M9", 87.5, 137.5], ["M9", 137.5, 137.5], ["M9", 187.5, 137.5],
+  ["M9", 237.5, 137.5], ["M9", 287.5, 137.5], ["M9", 37.5, 187.5], ["M9", 87.5, 187.5],
+  ["M9", 137.5, 187.5], ["M9", 187.5, 187.5], ["M9", 237.5, 187.5], ["M9", 287.5, 187.5],
+  ["M9", 37.5, 237.5], ["M9", 87.5, 237.5], ["M9", 137.5, 237.5], ["M9", 187.5, 237.5],
+  ["M9", 237.5, 237.5], ["M9", 287.5, 237.5], ["M9", 37.5, 287.5], ["M9", 87.5, 287.5],
+  ["M9", 137.5, 287.5], ["M9", 187.5, 287.5], ["M9", 237.5, 287.5], ["M9", 287.5, 287.5],
+  ["M9", 37.5, 337.5], ["M9", 87.5, 337.5], ["M9", 137.5, 337.5], ["M9", 187.5, 337.5],
+  ["M9", 237.5, 337.5], ["M9", 287.5, 337.5], ["M9", 37.5, 387.5], ["M9", 87.5, 387.5],
+  ["M9", 137.5, 387.5], ["M9", 187.5, 387.5], ["M9", 237.5, 387.5], ["M9", 287.5, 387.5],
+]
+sources.VSS = [
+  ["M9", 12.5, 12.5], ["M9", 62.5, 12.5], ["M9", 112.5, 12.5], ["M9", 162.5, 12.5],
+  ["M9", 212.5, 12.5], ["M9", 262.5, 12.5], ["M9", 312.5, 12.5], ["M9", 12.5, 62.5],
+  ["M9", 62.5, 62.5], ["M9", 112.5, 62.5], ["M9", 162.5, 62.5], ["M9", 212.5, 62.5],
+  ["M9", 262.5, 62.5], ["M9", 312.5, 62.5], ["M9", 12.5, 112.5], ["M9", 62.5, 112.5],
+  ["M9", 112.5, 112.5], ["M9", 162.5, 112.5], ["M9", 212.5, 112.5], ["M9", 262.5, 112.5],
+  ["M9", 312.5, 112.5], ["M9", 12.5, 162.5], ["M9", 62.5, 162.5], ["M9", 112.5, 162.5],
+  ["M9", 162.5, 162.5], ["M9", 212.5, 162.5], ["M9", 262.5, 162.5], ["M9", 312.5, 162.5],
+  ["M9", 12.5, 212.5], ["M9", 62.5, 212.5], ["M9", 112.5, 212.5], ["M9", 162.5, 212.5],
+  ["M9", 212.5, 212.5], ["M9", 262.5, 212.5], ["M9", 312.5, 212.5], ["M9", 12.5, 262.5],
+  ["M9", 62.5, 262.5], ["M9", 112.5, 262.5], ["M9", 162.5, 262.5], ["M9", 212.5, 262.5],
+  ["M9", 262.5, 262.5], ["M9", 312.5, 262.5], ["M9", 12.5, 312.5], ["M9", 62.5, 312.5],
+  ["M9", 112.5, 312.5], ["M9", 162.5, 312.5], ["M9", 212.5, 312.5], ["M9", 262.5, 312.5],
+  ["M9", 312.5, 312.5], ["M9", 12.5, 362.5], ["M9", 62.5, 362.5], ["M9", 112.5, 362.5],
+  ["M9", 162.5, 362.5], ["M9", 212.5, 362.5], ["M9", 262.5, 362.5], ["M9", 312.5, 362.5],
+]
