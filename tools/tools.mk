@@ -12,6 +12,11 @@ run_synth = $(SYNTH_TOOL) --run-record $(2:.log=.record.json) $(1) > $(2) 2>&1 \
 run_pnr = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
   || { grep -E 'ERROR|Error' $(2) | tail -n 20; exit 1; }
 
+# Timing alone, with no layout: one session a mode and corner, pinned to four threads so that
+# several run side by side.
+TIMING_THREADS ?= 4
+run_timing = $(PNR_TOOL) -threads $(TIMING_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+
 # The layout stages reach the router's own commands and options through these procs.
 PNR_HOOKS := tools/pnr_hooks.tcl
 
