@@ -357,3 +357,124 @@ check-floorplan:
 	$(call check_floorplan,top,$(TOP),$(top_env),top_env,$(PART_LEF)) \
 	  || ( $(call floorplan_open,$(TOP)) ) || status=1; \
 	exit $$status
+
+# FLAT TIMING
+# The top's final netlist linked with the partition's for each copy, each level with its own
+# parasitics, timed under the top's constraints of each mode, one mode and corner a session.
+# Setup is judged at SS, hold at FF, and both at TT. A negative slack passes only while
+# signoff/pending lists flat-MODE-CORNER-SIDE. The inputs are copied first, so that a flow
+# rerun meanwhile can't mix two layouts in one set of results.
+FLAT_DIR := build/flat
+FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_MODES := func shift capture mbist tap
+FLAT_CORNERS := ss tt ff
+PARTITION_COPIES := u_part0 u_part1 u_part2 u_part3
+flat_runs := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+flat_inputs := $(FLAT_INPUTS)/$(PARTITION).v $(FLAT_INPUTS)/$(PARTITION).spef $(FLAT_INPUTS)/$(TOP).v \
+  $(FLAT_INPUTS)/$(TOP).spef $(foreach corner,$(VIEW_CORNERS),$(FLAT_INPUTS)/$(PARTITION)_$(corner).lib)
+
+.PHONY: flat-timing
+flat-timing: $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).figures)
+	@status=0; for run in $(flat_runs); do \
+	  grep -q '^end$$' $(FLAT_DIR)/$$run.figures || { echo "flat timing: $$run did not run to its end"; status=1; }; \
+	  grep '^verdict' $(FLAT_DIR)/$$run.figures | sed "s/^/$$run /"; \
+	  if grep -q '^verdict [a-z]* fail' $(FLAT_DIR)/$$run.figures; then status=1; fi; \
+	done; exit $$status
+
+# The copies take what the flow last wrote and never start a flow stage themselves.
+# The SPEF writer leaves the brackets of a net such as scan_out[0]_chain unescaped, which reads
+# as a bus bit. The top finds such nets by their pins, but a file read with -path does not, so
+# the brackets of the name map are escaped in the copies.
+spef_escape := s/^(\*[0-9]+ [^ ]*[^\\])\[([0-9]+)\]([^ ]+)$$/\1\\[\2\\]\3/
+flat_sources := $(PART_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(call part_lib,$(corner)))
+$(FLAT_INPUTS)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(flat_sources); do test -s $$file || { echo "flat timing: $$file is missing"; exit 1; }; done
+	@cp $(PART_DIR)/final.v $(FLAT_INPUTS)/$(PARTITION).v
+	@sed -E '$(spef_escape)' $(PART_DIR)/final.spef > $(FLAT_INPUTS)/$(PARTITION).spef
+	@cp $(TOP_DIR)/final.v $(FLAT_INPUTS)/$(TOP).v
+	@sed -E '$(spef_escape)' $(TOP_DIR)/final.spef > $(FLAT_INPUTS)/$(TOP).spef
+	@for corner in $(VIEW_CORNERS); do cp $(call part_lib,$$corner) $(FLAT_INPUTS)/$(PARTITION)_$$corner.lib; done
+	@cd $(FLAT_INPUTS) && ls -l --time-style=+%F.%T $(abspath $(flat_sources)) | awk '{print $$6, $$7}' > sources.dates
+	@sha256sum $(flat_inputs) > $@
+
+# The figures file ends in "end" only when the session ran through; it is kept on a fail.
+.PRECIOUS: $(FLAT_DIR)/%.figures
+$(FLAT_DIR)/%.figures: $(FLAT_INPUTS)/inputs.sha256 scripts/flat_timing.tcl FORCE
+	@rm -f $@
+	@echo "flat timing: $*"
+	@MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) FLAT_INPUTS=$(FLAT_INPUTS) \
+	  FLAT_DIR=$(FLAT_DIR) TOP=$(TOP) PARTITION=$(PARTITION) PARTITION_COPIES="$(PARTITION_COPIES)" \
+	  PENDING=signoff/pending MODE_SDC=constraints/$(TOP)_$(word 1,$(subst -, ,$*)).sdc \
+	  $(call run_timing,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log) \
+	  || { grep -E 'ERROR|Error' $(FLAT_DIR)/$*.log | tail -n 10 || true; }
+	@test -f $@ && grep -q '^end$$' $@ || { echo "flat timing: $* did not run to its end"; tail -n 20 $(FLAT_DIR)/$*.log; exit 1; }
+	@grep -E '^(setup|hold)_(worst_slack|tns|crossing_worst_slack)_ps|^verdict|^seconds' $@ | paste -sd' ' | sed 's/^/  $*: /'
+
+# IR SHARE
+# Each level's static drop from its sign-off run, held to its share and to the chip's budget.
+# A run without an IR figure fails the check.
+IR_DIR := build/ir
+IR_PARTITION_RUN ?= build/signoff/$(PARTITION)
+IR_TOP_RUN ?= build/signoff/$(TOP)
+
+.PHONY: ir-share
+ir-share:
+	@mkdir -p $(IR_DIR)
+	@python3 scripts/ir_share.py --partition $(IR_PARTITION_RUN) --top $(IR_TOP_RUN) \
+	  --partition-limits signoff/$(PARTITION).limits.toml --top-limits signoff/$(TOP).limits.toml \
+	  | tee $(IR_DIR)/share.txt
+
+# SCAN SHIFT
+# Every chain of the final netlists, the top with its four partitions, shifts a random pattern and
+# then flushes of zeros and ones in Icarus, and must repeat it at scan_out after as many cycles as
+# the chain report gives. The case in tests/cases must fail it. A report older than its netlist
+# fails the check: make reports first.
+SCAN_DIR := build/scan
+SCAN_CELLS := $(SCAN_DIR)/asap7_cells.v
+SCAN_MACROS := $(SCAN_DIR)/macro_models.v
+SCAN_FILES := $(wildcard tests/scan_shift/*)
+SCAN_CASE := tests/cases/scan_shift_broken
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DIR)/design.pass $(SCAN_DIR)/broken.pass
+
+$(SCAN_CELLS): tests/scan_shift/cell_models.sh tests/reset_check/cell_models.sh
+	@$< $@
+
+# The kit's macro models hold a specify block that Icarus can't read, and only placeholders in it.
+$(SCAN_MACROS): $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	@sed '/^\s*specify\b/,/^\s*endspecify\b/d' $^ > $@
+
+# The flow's files are read as they are, so that the check never starts a stage of the flow.
+$(SCAN_DIR)/design.pass: $(SCAN_CELLS) $(SCAN_MACROS) $(SCAN_FILES) FORCE
+	@rm -f $@
+	@for level in $(PART_DIR) $(TOP_DIR); do \
+	  [ -f $$level/final.v ] && [ $$level/final.chains -nt $$level/final.v ] \
+	  || { echo "scan shift: FAIL $$level/final.chains is missing or older than final.v"; exit 1; }; \
+	done
+	@echo "scan shift: $(TOP) with $(PARTITION), final netlists"
+	@tests/scan_shift/run.sh $(SCAN_DIR)/design $(SCAN_CELLS) $(SCAN_MACROS) -- --top $(TOP) \
+	  --netlist $(TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
+	  --chains $(PART_DIR)/final.chains:0,16,32,48 --chains $(TOP_DIR)/final.chains \
+	  > $(SCAN_DIR)/design.log 2>&1 || { grep -v ' ok$$' $(SCAN_DIR)/design.log | tail -n 30; exit 1; }
+	@grep -E 'compile|PASS' $(SCAN_DIR)/design.log
+	@touch $@
+
+$(SCAN_DIR)/broken.pass: $(SCAN_CASE).v $(SCAN_CASE).chains $(SCAN_CELLS) $(SCAN_FILES) FORCE
+	@rm -f $@
+	@echo "scan shift: $(SCAN_CASE).v, which must fail"
+	@if tests/scan_shift/run.sh $(SCAN_DIR)/broken $(SCAN_CELLS) -- --top scan_case \
+	  --netlist $(SCAN_CASE).v --chains $(SCAN_CASE).chains > $(SCAN_DIR)/broken.log 2>&1; then \
+	  echo "the scan shift passed a netlist with broken chains"; exit 1; fi
+	@grep -q '^ *0 .* ok$$' $(SCAN_DIR)/broken.log && grep -q '^ *1 .* ok$$' $(SCAN_DIR)/broken.log \
+	  && grep -q 'chain 2: measured 3, report 4' $(SCAN_DIR)/broken.log \
+	  && grep -q 'chain 3: scan_out is the complement' $(SCAN_DIR)/broken.log \
+	  && grep -q 'chain 4: no delay repeats scan_in; [0-9]* unknown' $(SCAN_DIR)/broken.log \
+	  || { echo "the scan shift failed the case for another reason"; tail -n 20 $(SCAN_DIR)/broken.log; \
+	  exit 1; }
+	@echo "scan shift: the case failed as it should, with"
+	@sed -n '/^failed/,$$p' $(SCAN_DIR)/broken.log
+	@touch $@

@@ -89,6 +89,16 @@ expect 1 "FAIL m6_wires: u_part0 100.0% of its M6 tracks free of signal wires, 1
 expect 1 "FAIL floorplan: no LEF gives the masters cmu_partition" python3 scripts/check_floorplan.py top \
   $cases/floorplan_top_reduced.def --lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" --routing-layers M2-M7
 
+# IR SHARE
+ir=$cases/ir_share
+expect 0 "PASS ir share" python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within
+expect 1 "FAIL ir share: partition 0.550% over its 0.40%" \
+  python3 scripts/ir_share.py --partition $ir/partition_over --top $ir/top_within
+expect 1 "FAIL ir share: $ir/malformed/report.json ir_drop_pct is not a number" \
+  python3 scripts/ir_share.py --partition $ir/malformed --top $ir/top_within
+expect 1 "FAIL ir share: top: no sign-off report" \
+  python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/absent
+
 if [ "$errors" -ne 0 ]; then
   echo "$errors cases did not end as expected"
   exit 1
