@@ -478,3 +478,20 @@ $(SCAN_DIR)/broken.pass: $(SCAN_CASE).v $(SCAN_CASE).chains $(SCAN_CELLS) $(SCAN
 	@echo "scan shift: the case failed as it should, with"
 	@sed -n '/^failed/,$$p' $(SCAN_DIR)/broken.log
 	@touch $@
+
+# SIGN-OFF
+# Every level from the sources to GDS, the sign-off command on the partition and then the top,
+# and the project's own checks. A check that fails is reported at the end, after all have run.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff signoff-partition signoff-top
+signoff-partition: route views
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(PARTITION)
+signoff-top: signoff-partition
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+
+signoff: route views pictures reports
+	@status=0; \
+	for target in signoff-partition signoff-top reset-check equiv check-floorplan flat-timing scan-shift ir-share; do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "=== $$target: FAIL"; }; \
+	done; \
+	exit $$status

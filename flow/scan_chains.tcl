@@ -571,5 +571,11 @@ proc stitch_scan_chains {chains lockup_at_end} {
   }
   puts "scan chains: [llength $chains] chains, $lockups lockup latches, $inverters end inverters"
 
+  # Timing repair took the input buffer off one top chain that starts at a scan multiplexer,
+  # which left its port without a buffer, so the input buffers are kept.
+  foreach chain $chains {
+    set_dont_touch [get_cells scan_in_buf_[lindex $chain 0]]
+  }
+
   build_enable_tree $scan_enable
 }
