@@ -12,20 +12,22 @@ The top after routing: the four partitions at the corners (the east pair mirrore
 
 | target | limit | cmu_partition | genil_cmu | from |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +5.8 ps | +2.3 ps | flow, routed and extracted, run *Both levels routed*, commit 8028ed6 |
-| hold at FF, 8 ps uncertainty | >= 0 | +8.6 ps | +8.5 ps | same run |
-| router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | same run |
-| SLVT share of cells | <= 35% | 24.6% | 7.7% | same run |
-| utilization | 62% (partition) | 62.8% | 74.8% (partitions as macros) | same run |
-| outline | 1.7:1 partition | 114.9 x 198.7 um (1.73:1) | 336.5 x 406.1 um | same run |
-| scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.26% | same run, `final.chains` |
+| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +7.5 ps | +31.0 ps | flow, routed and extracted, run *Memory clock pins on buffers of their own* and the top rerun of commit 722544f |
+| hold at FF, 8 ps uncertainty | >= 0 | +6.4 ps | +5.6 ps | same runs |
+| setup and hold across the hierarchy | >= 0 | | +38.8 / +16.9 ps on crossing paths | run *First flat timing across the hierarchy* (layouts before the clock fix) |
+| router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | same runs as setup |
+| clock-pin slew at TT | <= 60 ps | 22.8 ps | 23.5 ps | same runs, `final.clocks` |
+| port registers from the mean clock at SS | <= 35.45 ps | 15.9 ps | 2.8 ps | same runs, `final.clocks` |
+| SLVT share of cells | <= 35% | 25.7% | 9.0% | same runs |
+| utilization | 62% (partition) | 62.7% | 74.8% (partitions as macros) | same runs |
+| outline | 1.7:1 partition | 114.9 x 198.7 um (1.73:1) | 336.5 x 406.1 um | same runs |
+| scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.3% | same runs, `final.chains`; shift simulation passes every chain (run *First scan shift through every chain*) |
 | synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 9,600 | run *First synthesis and the sizing parameter* |
 | events absorbed per cycle | 32 | 32.000 | | testbench `test=workload`, RTL, commit 0a47c93 |
 | depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency`, same commit |
 | congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency`, same commit |
-| static IR drop | 0.4% / 2.0% | not measured | not measured | |
-| clock-pin slew at TT | <= 60 ps | 108.8 ps (107 pins over) | not measured | sign-off run of commit 8028ed6's layout |
-| port registers within 5% of the mean clock | 35.4 ps | 44.5 ps (75 of 1,869 over) | not measured | same sign-off run |
+| static IR drop | 0.4% / 2.0% | not measured | not measured | the workload on the final netlist ran past the sign-off time-out |
+| mutants caught | 85% of 30 | 53% | 60% | sign-off mutant runs on commit 0a47c93 |
 
 ## What is closed and what is open
 
@@ -37,13 +39,13 @@ Closed:
 - Flow from synthesis to routed GDS at both levels, with scan chains stitched by placement, partition views written one corner per session, and the floorplan, scan and Vt targets held by scripts/check_floorplan.py and scripts/count_vt.py.
 - Four-state reset check on the RTL and on the synthesized netlists, and equivalence of each level's routed netlist with the RTL.
 
-Open (each has a row in signoff/pending):
+Open (each has a row in signoff/pending, or is named here):
 
-- Clock-pin slew and port-register skew behind clock gates (above).
-- The top's supply pins are not on M9, so the bumps cannot be given to sign-off's IR analysis yet, and no IR figure exists.
-- Mutants and coverage have not been run to completion; gate-level simulation of the bench, power and IR wait for them.
-- Flat timing across the hierarchy, the scan shift simulation through every chain and the BIST simulation on the final netlists are not written yet.
-- The top level has not had a whole sign-off run.
+- Mutants: 16 and 18 of 30 caught at the two levels, against 26; the survivors are listed in the pending rows and need better tests.
+- Coverage, the gate-level runs of the bench, power and IR have no figure from a passing bench yet: the partition's whole run of 2026-12-25 used the bench before its test-port fix, and the workload on the final netlist ran past the sign-off time-out.
+- The partition's timing view puts its insertion delay about 30 ps later than flat timing measures (run *First flat timing across the hierarchy*).
+- The top level has not had a whole sign-off run, and the partition's last whole run is older than the clock and scan-input fixes.
+- RTL freeze is not declared.
 
 ## Building
 
