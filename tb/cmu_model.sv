@@ -538,6 +538,8 @@ package cmu_model_pkg;
     longint    cand_cyc [bit [21:0]];    // {source, class, ingress, level} to its last cycle
     longint    first_cand [SOURCES];
     longint    first_msg  [SOURCES];
+    int        raised     [SOURCES];     // release messages since initialization
+    int        last_raised = -1;
     bit        check_reports = 1;
 
     function new();
@@ -552,6 +554,7 @@ package cmu_model_pkg;
         held[s] = 0;
         first_cand[s] = -1;
         first_msg[s] = -1;
+        raised[s] = 0;
       end
       seq = '0;
       cand_cyc.delete();
@@ -650,6 +653,8 @@ package cmu_model_pkg;
         rate[s] = new_rate;
         last_rep[s] = tick;
         releases++;
+        raised[s]++;
+        last_raised = s;
       end
       return err;
     endfunction

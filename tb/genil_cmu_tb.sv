@@ -1490,8 +1490,9 @@ module genil_cmu_tb;
     endtask
 
     static task test_credit_latency();
-      int edges;
-      int worst = 0;
+      int       edges;
+      int       worst = 0;
+      bit [9:0] shared_rates [4] = '{10'h040, 10'h0C0, 10'h1A0, 10'h100};
       start_up();
       for (int i = 0; i < 4; i++) begin
         measure_depth_to_credit(8 * i + 2 * i + 1, (3 * i + 1) % CLASSES, edges);
@@ -1516,8 +1517,27 @@ module genil_cmu_tb;
         for (int i = 0; i < 6; i++)
           set_cls[k][i] = 3'($urandom_range(7));
       end
+      // Several classes share each of queues 0 to 3 on every partition, with fractional rates
+      // at every global level, so the round-robin pointers move on every port. The writes come
+      // before any traffic, since ambiguous write cycles under traffic leave many hypotheses.
+      for (int p = 0; p < PARTS; p++) begin
+        bit [31:0] map = '0;
+        for (int c = 0; c < CLASSES; c++)
+          map[3*c +: 3] = 3'((c + p + $urandom_range(1)) % 4);
+        if (p == 2)
+          map[18 +: 3] = 3'd3;
+        reg_write(part_addr(p, 12'h001), map);
+        for (int g = 0; g < 4; g++)
+          set_rate(p, 0, g, shared_rates[(p + g) % 4]);
+      end
+      // class 6 at global level 3, later 2, whatever its count, so that level reaches its queue
+      set_glb(6, 1, 0, 0);
+      set_glb(6, 2, 0, 300);
+      set_glb(2, 0, 0, 0);
       tr_hold = 0;
-      core_cycles(1500);
+      core_cycles(800);
+      set_glb(6, 2, 9'h1FF, 9'h1FF);
+      core_cycles(700);
       for (int i = 0; i < 6; i++) begin
         case (i % 3)
           0: set_rate($urandom_range(3), $urandom_range(2), 0, 10'h080 + $urandom_range(10'h200));
@@ -1527,6 +1547,7 @@ module genil_cmu_tb;
         endcase
         core_cycles(300);
       end
+
       tr_hold = 1;
       core_cycles(100);
     endtask
@@ -1671,8 +1692,19 @@ module genil_cmu_tb;
       end
     endtask
 
+    static function bit untouched(int first, int last);
+      for (int s = first; s <= last; s++)
+        if (s < 0 || s >= SOURCES || tbl.rate[s] != 8'd255 || tbl.held[s] || tbl.first_cand[s] >= 0)
+          return 0;
+      return 1;
+    endfunction
+
     static task test_reports();
       bit [11:0] s;
+      int        waited;
+      longint    released;
+      int        base;
+      int        raised;
       start_up();
       wait_table_ready();
       for (int p = 0; p < PARTS; p++)
@@ -1707,6 +1739,67 @@ module genil_cmu_tb;
       check_table_entry(622);
       check_table_entry(101);
       check_table_entry(3001);
+      check_counters();
+
+      // Sources every 256 entries are throttled and left quiet, so that the sweep meets one soon.
+      for (int i = 0; i < 16; i++) begin
+        send_event(0, 12'(256 * i + 180), 3'd0, 24'd5, 20'd300);
+        core_cycles(3);
+      end
+      core_cycles(100);
+
+      // sweep raises of quiet throttled sources, none before QUIET ticks
+      reg_write(16'h0003, 3);
+      reg_write(16'h0004, 1);
+      released = tbl.releases;
+      waited = 0;
+      while (tbl.releases == released && waited < 3000) begin
+        core_cycles(20);
+        waited += 20;
+      end
+      if (tbl.releases == released) begin
+        fail("no quiet throttled source raised by the sweep within 3,000 cycles");
+        return;
+      end
+
+      // Decisions on 16 sources, both banks, some 300 entries ahead of the sweep meet its raises
+      // at every visit, and their idle neighbours are read meanwhile.
+      base = (tbl.last_raised + 300) & ~15;
+      for (int n = 0; n < 64 && !untouched(base - 1, base + 17); n++)
+        base += 16;
+      if (!untouched(base - 1, base + 17) || base + 17 >= SOURCES)
+        base = 1024;
+      reg_write(16'h0003, 0);
+      for (int k = 0; k < PORTS; k++) begin
+        tr_kind[k] = (k % 8 == 0) ? PAT_RAND : PAT_OFF;
+        tr_pct[k] = 5;
+        depth_lo[k] = 300;
+        depth_hi[k] = 300;
+        src_lo[k] = 12'(base);
+        src_hi[k] = 12'(base + 15);
+      end
+      tr_hold = 0;
+      waited = 0;
+      while (waited < 4000 && tbl.raised[base + 15] == 0) begin
+        expect_read(16'(16'h8000 + 2 * (base + 16)), 32'hFF, "idle source beside decisions");
+        expect_read(16'(16'h8000 + 2 * (base + 17) + 1), 32'h0, "idle source beside decisions");
+        expect_read(16'(16'h8000 + 2 * (base - 1)), 32'hFF, "idle source beside decisions");
+        waited += 300;
+      end
+      tr_hold = 1;
+      raised = 0;
+      for (int i = base; i < base + 16; i++)
+        raised += tbl.raised[i];
+      note($sformatf("%0d raises of sources %0d to %0d among their decisions", raised, base, base + 15));
+      if (raised < 8)
+        fail($sformatf("the sweep raised sources %0d to %0d only %0d times between their decisions", base,
+                       base + 15, raised));
+      core_cycles(40);
+      wait_messages_drained();
+      for (int i = 0; i < 16; i += 3)
+        check_table_entry(base + i);
+      check_table_entry(180);
+      check_table_entry(256 * 15 + 180);
       check_counters();
     endtask
 
@@ -1901,6 +1994,169 @@ module genil_cmu_tb;
         fail($sformatf("LOG_STATUS %08h after releasing bank 0", status));
     endtask
 
+    // LOG ON EVERY PARTITION
+    static task read_record(int p, int bank, int r, output bit [63:0] rec);
+      bit [31:0] low;
+      bit [31:0] high;
+      read_ok(part_addr(p, 12'(12'h400 + 512 * bank + 2 * r)), low);
+      read_ok(part_addr(p, 12'(12'h400 + 512 * bank + 2 * r + 1)), high);
+      rec = {high, low};
+    endtask
+
+    // Record n of the run from the reference record, against the round-robin, the period and the
+    // model's steady averages and levels.
+    static task check_record(int p, bit [63:0] rec, bit [63:0] ref_rec, int n, int period, string what);
+      int l = rec[24:22];
+      int q = rec[27:25];
+      int pos = Q * l + q;
+      int ref_pos = Q * int'(ref_rec[24:22]) + int'(ref_rec[27:25]);
+      if (q >= Q || pos != (ref_pos + n) % (8 * Q))
+        fail($sformatf("partition %0d %s is port %0d queue %0d, out of turn", p, what, l, q));
+      if (rec[63:28] - ref_rec[63:28] != 36'(n * period))
+        fail($sformatf("partition %0d %s time %0d, %0d records after time %0d at period %0d", p, what,
+                       rec[63:28], n, ref_rec[63:28], period));
+      if (hyps.size() > 0 && q < Q && (rec[19:0] != hyps[0].average(8 * p + l, q) ||
+                                       rec[21:20] != hyps[0].level[8 * p + l][q]))
+        fail($sformatf("partition %0d %s average %0d level %0d, model %0d %0d", p, what, rec[19:0],
+                       rec[21:20], hyps[0].average(8 * p + l, q), hyps[0].level[8 * p + l][q]));
+    endtask
+
+    static task expect_log_status(int p, bit [31:0] value, string what);
+      expect_read(part_addr(p, 12'h003), value, $sformatf("LOG_STATUS of partition %0d %s", p, what));
+    endtask
+
+    static task test_log();
+      int        periods [PARTS] = '{2, 1, 3, 1};
+      int        picks [5][2] = '{'{0, 0}, '{0, 1}, '{0, 255}, '{1, 0}, '{1, 77}};
+      bit [63:0] first [PARTS];
+      bit [63:0] rec;
+      bit [63:0] last;
+      bit [31:0] data;
+      bit [31:0] dropped;
+      int        count;
+      start_up();
+
+      // levels from 500, and 2 on queue 0 from 1000
+      for (int p = 0; p < PARTS; p++) begin
+        for (int q = 0; q < Q; q++)
+          reg_write(part_addr(p, 12'(12'h010 + 8 * q)), 500);
+        reg_write(part_addr(p, 12'h012), 1000);
+        set_rate(p, 1, 0, 10'h0A0);
+        set_rate(p, 2, 0, 10'h040);
+      end
+
+      // steady depths on six classes of every port
+      for (int k = 0; k < PORTS; k++) begin
+        tr_kind[k] = PAT_RAND;
+        tr_pct[k] = 100;
+        tr_nset[k] = 6;
+        for (int i = 0; i < 6; i++)
+          set_cls[k][i] = 3'((k + i + k / 8) % CLASSES);
+        for (int c = 0; c < CLASSES; c++)
+          steady[k][c] = 200 + 37 * k + 61 * c;
+      end
+      depth_steady = 1;
+      tr_hold = 0;
+      core_cycles(800);
+
+      // both banks of every partition fill, then records are dropped
+      for (int p = 0; p < PARTS; p++)
+        reg_write(part_addr(p, 12'h002), periods[p]);
+      core_cycles(3 * 512 + 100);
+      for (int p = 0; p < PARTS; p++) begin
+        expect_log_status(p, {20'd0, 9'd256, 3'b111}, "with both banks full");
+        read_ok(part_addr(p, 12'h005), dropped);
+        if (dropped == 0)
+          fail($sformatf("partition %0d dropped no record with both banks full", p));
+        foreach (picks[i]) begin
+          read_record(p, picks[i][0], picks[i][1], rec);
+          if (i == 0)
+            first[p] = rec;
+          check_record(p, rec, first[p], 256 * picks[i][0] + picks[i][1], periods[p],
+                       $sformatf("bank %0d record %0d", picks[i][0], picks[i][1]));
+        end
+        read_ok(part_addr(p, 12'h005), data);
+        if (data - dropped < 32'(200 / periods[p]))
+          fail($sformatf("partition %0d LOG_DROPPED went from %0d to %0d over ten reads", p, dropped, data));
+      end
+
+      // releases with the log stopped: a frozen bank empties, an unfrozen one is left alone
+      for (int p = 0; p < PARTS; p++)
+        reg_write(part_addr(p, 12'h002), 0);
+      for (int p = 0; p < PARTS; p++) begin
+        read_record(p, 0, 1, last);
+        reg_write(part_addr(p, 12'h004), 2);
+        expect_log_status(p, 32'h5, "after releasing bank 1 of two full ones");
+        read_record(p, 1, 0, rec);
+        if (rec != 0)
+          fail($sformatf("partition %0d bank 1 record 0 reads %016h after its release", p, rec));
+        read_record(p, 0, 1, rec);
+        if (rec != last)
+          fail($sformatf("partition %0d bank 0 record 1 changed to %016h when bank 1 was released", p, rec));
+        reg_write(part_addr(p, 12'h004), 2);
+        expect_log_status(p, 32'h5, "after releasing bank 1 again");
+        reg_write(part_addr(p, 12'h004), 1);
+        expect_log_status(p, 32'h4, "after releasing bank 0");
+        reg_write(part_addr(p, 12'h004), 3);
+        expect_log_status(p, 32'h4, "after releasing two empty banks");
+      end
+
+      // writing goes on in bank 1, then moves to bank 0
+      for (int p = 0; p < PARTS; p++)
+        reg_write(part_addr(p, 12'h002), 2);
+      core_cycles(300);
+      for (int p = 0; p < PARTS; p++)
+        reg_write(part_addr(p, 12'h002), 0);
+      for (int p = 0; p < PARTS; p++) begin
+        read_ok(part_addr(p, 12'h003), data);
+        count = data[11:3];
+        if (data[2:0] != 3'b010 || count == 0 || count > 255 || data[31:12] != 0)
+          fail($sformatf("partition %0d LOG_STATUS %08h after 300 cycles at period 2", p, data));
+        else begin
+          read_record(p, 1, 255, last);
+          read_record(p, 0, 0, rec);
+          check_record(p, rec, last, 1, 2, "bank 0 record 0 after a release");
+          read_record(p, 0, count - 1, rec);
+          check_record(p, rec, last, count, 2, "last record after a release");
+          read_record(p, 0, count, rec);
+          if (rec != 0)
+            fail($sformatf("partition %0d bank 0 record %0d past the end reads %016h", p, count, rec));
+        end
+      end
+
+      // weights of every queue index, odd and even, under random depths: levels change the credit
+      // words at every port, and averages are read after the traffic stops
+      depth_steady = 0;
+      for (int k = 0; k < PORTS; k++) begin
+        depth_lo[k] = 0;
+        depth_hi[k] = 1000;
+        depth_walk[k] = 0;
+      end
+      for (int round = 0; round < 2; round++) begin
+        tr_hold = 1;
+        core_cycles(20);
+        for (int p = 0; p < PARTS; p++)
+          for (int q = 0; q < Q; q++)
+            reg_write(part_addr(p, 12'(12'h014 + 8 * q)), (p + q + round) % 8);
+        tr_hold = 0;
+        core_cycles(700);
+      end
+      tr_hold = 1;
+      core_cycles(20);
+      for (int k = 0; k < PORTS; k++) begin
+        read_ok(part_addr(k / 8, 12'(12'h070 + k % 8)), data);
+        for (int q = 0; q < Q; q++)
+          if (hyps.size() > 0 && data[2*q +: 2] != hyps[0].level[k][q])
+            fail($sformatf("port %0d queue %0d level %0d, model %0d", k, q, data[2*q +: 2], hyps[0].level[k][q]));
+        if (k == 0 || k == 22)
+          for (int q = 0; q < Q; q++) begin
+            read_ok(part_addr(k / 8, 12'(12'h080 + 8 * (k % 8) + q)), data);
+            if (hyps.size() > 0 && data != 32'(hyps[0].average(k, q)))
+              fail($sformatf("port %0d queue %0d average %0d, model %0d", k, q, data, hyps[0].average(k, q)));
+          end
+      end
+    endtask
+
     // REGISTERS
     static task check_register(bit [15:0] a);
       bit [31:0] mask;
@@ -1961,6 +2217,14 @@ module genil_cmu_tb;
             reg_write(part_addr(p, 12'(l)), value);
             check_register(part_addr(p, 12'(l)));
           end
+      // map and log period of every partition, each written twice
+      for (int p = 0; p < PARTS; p++)
+        for (int i = 0; i < 2; i++) begin
+          reg_write(part_addr(p, 12'h001), $urandom);
+          check_register(part_addr(p, 12'h001));
+          reg_write(part_addr(p, 12'h002), i ? 0 : 32'h1_0000 | $urandom_range(16'hFFFF, 16'h8000));
+          check_register(part_addr(p, 12'h002));
+        end
 
       // unmapped, read-only and write-only
       for (int i = 0; i < 12; i++) begin
@@ -2131,6 +2395,9 @@ module genil_cmu_tb;
       // allowance for the start level's synchronizer and the credit pipeline
       if (run > 24000 + 12)
         fail($sformatf("BIST took %0d core cycles", run));
+      // March C- makes ten accesses to each word of the 2,048-word single-port macros
+      if (run < 10 * 2048)
+        fail($sformatf("BIST took only %0d core cycles, too few for March C- on 2,048 words", run));
 
       // status counters cleared and configuration kept, read before the walk ends
       expect_zero(part_addr(0, 12'h005), "LOG_DROPPED");
@@ -2193,6 +2460,7 @@ module genil_cmu_tb;
       tr_hold = 1;
       core_cycles(40);
       hist_final(0, 7, 0, total);
+      hist_final(20, 20, 0, total);
       hist_final(24, 31, 1, total);
     endtask
 
@@ -2302,6 +2570,35 @@ module genil_cmu_tb;
       if (fwd_expect.size() != 0)
         fail($sformatf("%0d forwarded words missing", fwd_expect.size()));
       note($sformatf("%0d packets of other nodes forwarded", foreign_sent));
+
+      // A ring reset while a histogram read waits for a free cycle: three words in turn on the
+      // port leave it none. The read ends in the core unanswered, and the next request is
+      // answered once and correctly.
+      for (int k = 0; k < PORTS; k++)
+        tr_kind[k] = PAT_OFF;
+      tr_kind[0] = PAT_IL3;
+      tr_nset[0] = 3;
+      tr_hold = 0;
+      // The reset lasts 23 core cycles and the next request needs some 35 more, so only a reset
+      // soon after the core has taken the read meets it still waiting.
+      for (int k = 0; k < 12; k++) begin
+        ring_start(0, 0, hist_addr(0, {3'd3, 4'd2}, 0), 0);
+        while (!slot[0].sent)
+          @(negedge clk_ring);
+        repeat (2 + k / 3)
+          @(negedge clk_ring);
+        #(1.3 * (k % 3));
+        pulse_resets(0, 1, 0);
+        ring_start(1, 0, 16'h0000, 0);
+        ring_wait(1);
+        ring_wait(0);
+        if (slot[1].returned || slot[1].lost || slot[1].status != 0 || slot[1].rdata != {24'h434D01, 8'(Q)})
+          fail($sformatf("ID read after a ring reset that cut a histogram read: status %0d data %08h",
+                         slot[1].status, slot[1].rdata));
+        expect_read(16'h0003, 32'(quiet), "QUIET after a ring reset that cut a histogram read");
+        expect_read(16'h0000, {24'h434D01, 8'(Q)}, "ID after a ring reset that cut a histogram read");
+      end
+      tr_hold = 1;
     endtask
 
     // RESETS IN MID-TRAFFIC
@@ -2366,7 +2663,10 @@ module genil_cmu_tb;
         "estimator": test_estimator();
         "reports": test_reports();
         "throttle_full": test_throttle_full();
-        "hist_readout": test_hist_readout();
+        "hist_readout": begin
+          test_hist_readout();
+          test_log();
+        end
         "regs": test_regs();
         "bist": test_bist();
         "ring_resets": test_ring_resets();
