@@ -27,7 +27,7 @@ The top after routing: the four partitions at the corners (the east pair mirrore
 | depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency`, same commit |
 | congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency`, same commit |
 | static IR drop | 0.4% / 2.0% | not measured | not measured | the workload on the final netlist ran past the sign-off time-out |
-| mutants caught | 85% of 30 | 53% | 60% | sign-off mutant runs on commit 0a47c93 |
+| mutants caught | 85% of 30 | 53% (bench of commit 0a47c93) | 80% (bench of commit f439643) | sign-off mutant runs |
 
 ## What is closed and what is open
 
@@ -38,10 +38,11 @@ Closed:
 - Self-checking testbench with a reference model: all eleven runs pass on the RTL in the simulator and in the sign-off command's bench check.
 - Flow from synthesis to routed GDS at both levels, with scan chains stitched by placement, partition views written one corner per session, and the floorplan, scan and Vt targets held by scripts/check_floorplan.py and scripts/count_vt.py.
 - Four-state reset check on the RTL and on the synthesized netlists, and equivalence of each level's routed netlist with the RTL.
+- Scan shift simulation through all 72 chains on the final netlists (`make scan-shift`, about 20 minutes), flat timing across the hierarchy (`make flat-timing`) and the IR sharing check (`make ir-share`, which fails until sign-off gives an IR figure).
 
 Open (each has a row in signoff/pending, or is named here):
 
-- Mutants: 16 and 18 of 30 caught at the two levels, against 26; the survivors are listed in the pending rows and need better tests.
+- Mutants: 24 of 30 caught over all modules at the top and 16 of 30 over the partition's modules (before the bench was strengthened), against 26. The survivors are listed in the pending rows. Two of the top's show only with a faulty memory, and the partition's need tests aimed at them.
 - Coverage, the gate-level runs of the bench, power and IR have no figure from a passing bench yet: the partition's whole run of 2026-12-25 used the bench before its test-port fix, and the workload on the final netlist ran past the sign-off time-out.
 - The partition's timing view puts its insertion delay about 30 ps later than flat timing measures (run *First flat timing across the hierarchy*).
 - The top level has not had a whole sign-off run, and the partition's last whole run is older than the clock and scan-input fixes.
@@ -54,6 +55,7 @@ make synth        # both levels
 make route        # partition, its views, then the top, to routed DEF, ODB and GDS
 make pictures reports
 make ci           # the test command: what CI runs (see .ci/run)
+make signoff      # every level from the sources to GDS, the sign-off command on both levels, and the own checks
 ```
 
 Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, KLayout, OpenROAD for pictures, and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu.toml`.
