@@ -179,3 +179,13 @@ area with the utilization of the core. A dash marks a figure that the run did no
      - 0
      - -
      - 2,643 um2, 74.8 %
+   * - top rerun with the memory clock buffers, bounded test controls and kept scan input buffers (commit 722544f)
+     - 2026-12-25
+     - genil_cmu
+     - final
+     - +31.0 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 2,665 um2, 74.8 %

@@ -27,7 +27,7 @@ The top after routing: the four partitions at the corners (the east pair mirrore
 | depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency`, same commit |
 | congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency`, same commit |
 | static IR drop | 0.4% / 2.0% | not measured | not measured | the workload on the final netlist ran past the sign-off time-out |
-| mutants caught | 85% of 30 | 53% (bench of commit 0a47c93) | 80% (bench of commit f439643) | sign-off mutant runs |
+| mutants caught | 85% of 30 | 73% | 83% | CI's sign-off mutant runs on commit f439643 |
 
 ## What is closed and what is open
 
@@ -42,7 +42,7 @@ Closed:
 
 Open (each has a row in signoff/pending, or is named here):
 
-- Mutants: 24 of 30 caught over all modules at the top and 16 of 30 over the partition's modules (before the bench was strengthened), against 26. The survivors are listed in the pending rows. Two of the top's show only with a faulty memory, and the partition's need tests aimed at them.
+- Mutants: 25 of 30 caught over all modules at the top and 22 of 30 over the partition's modules, against 26. The survivors are listed in the pending rows. Two of the top's show only with a faulty memory, and the partition's need tests aimed at them.
 - Coverage, the gate-level runs of the bench, power and IR have no figure from a passing bench yet: the partition's whole run of 2026-12-25 used the bench before its test-port fix, and the workload on the final netlist ran past the sign-off time-out.
 - The partition's timing view puts its insertion delay about 30 ps later than flat timing measures (run *First flat timing across the hierarchy*).
 - The top level has not had a whole sign-off run, and the partition's last whole run is older than the clock and scan-input fixes.
