@@ -117,7 +117,7 @@ Scan and test
      - 0
      - functional clocks
 
-In shift the scan pins are timed with 4 ns of input and output delay, and the tester should strobe ``scan_out`` late in the 10 ns cycle. Each partition chain ends in a lockup latch, and ``tap_tdo`` also changes on the falling edge. ``test_mode`` holds the asynchronous reset of every reset synchronizer and of the test port inactive. The synchronizer flops are on the chains, so scan controls the internal resets during test.
+In shift the scan pins are timed with 4 ns of input and output delay, and the tester should strobe ``scan_out`` late in the 10 ns cycle. Every chain ends in a lockup latch, and ``tap_tdo`` also changes on the falling edge. ``test_mode`` holds the asynchronous reset of every reset synchronizer and of the test port inactive. The synchronizer flops are on the chains, so scan controls the internal resets during test.
 
 Memory BIST runs March C- on all 43 macros and is started and read through the test port with the ``BIST_CTRL`` and ``BIST_STATUS`` instructions. The block holds no boundary-scan cells, which belong to the pads of the chip. Its TAP is connected into the chip test controller like any other IEEE 1149.1 TAP.
 

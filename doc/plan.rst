@@ -302,7 +302,7 @@ Top port budgets are input and output delays against the mean clock arrival, wit
      - shift clock
      - 4 ns
 
-The scan pins get 4 ns rather than the 9 ns of the test port because a partition chain ends in a lockup latch that opens at the falling edge (5 ns) and then crosses up to 430 um to the south pins (R4). The port budgets of a partition are derived from the top budgets and the wire delay of the spine, so that flat timing closes. They are set in the partition's configuration after the first top placement measures that delay.
+The scan pins get 4 ns rather than the 9 ns of the test port because every chain ends in a lockup latch that opens at the falling edge (5 ns), and a partition chain then crosses up to 430 um to the south pins (R4). The port budgets of a partition are derived from the top budgets and the wire delay of the spine, so that flat timing closes. They are set in the partition's configuration after the first top placement measures that delay.
 
 Every crossing between asynchronous clocks uses one of these schemes:
 
@@ -343,7 +343,7 @@ The design is fully scanned. The reset synchronizers and the asynchronous-reset 
 
 - Each partition has 16 chains and the top has 8, 72 in all. Chains 16p to 16p+15 belong to partition p and chains 64 to 71 to the top.
 - Chains are ordered by placement after the first global placement, and their lengths at each level differ by at most 2%. The lengths are to be measured when the chains are stitched.
-- Each partition chain ends in a lockup latch before its ``scan_out``. A top chain gets a lockup latch at each change of clock domain.
+- Every chain ends in a lockup latch before its ``scan_out``, and a top chain also gets one at each change of clock domain. At the top the end latch is needed for hold: a chain that ends on a ``tck`` flop launches 0.14 ns earlier than the ``clk_core`` registers that the output budget counts from, and missed output hold in ``shift`` by 11 ps at FF without it.
 - A shift simulation passes a pattern through every chain of the final netlist.
 
 Memory BIST

@@ -110,3 +110,48 @@ proc save_stage {stage} {
   write_def $::stage_dir/$stage.def
   write_summary $stage
 }
+
+# PORT BUFFERS
+# Timing repair may take an input port's buffer off again (trst_n at the top, scan_en in the
+# partition). Each input port that is not a clock and now meets logic directly gets a buffer
+# back beside its pin, kept from later repairs. A port that drives only buffers is left as it is.
+proc restore_port_buffers {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [dict exists $clock_ports $name]} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set buffered 1
+    foreach load $loads {
+      if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+    lassign [bterm_centre $bterm] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -net [$net getName] \
+      -buffer_cell BUFx2_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_buffer]
+    set_dont_touch $buffer
+    puts "port buffers: $name had none, given [get_full_name $buffer]"
+    incr restored
+  }
+  puts "port buffers: $restored restored"
+}

@@ -25,6 +25,7 @@ estimate_parasitics -placement
 repair_design
 price_area_low
 repair_timing -setup
+restore_port_buffers
 detailed_placement
 check_placement
 

@@ -113,9 +113,11 @@ extract_for_timing $::env(PLATFORM)/rcx_patterns.rules
 write_timing_model -library_name ${design}_$view $stage_dir/${design}_$view.lib
 
 # INSERTION DELAY
-# The model states the latest register as the block's insertion delay, and the top's tree is
-# balanced to that figure. Port budgets count from the mean arrival at the registers, so the
-# figure is moved down to the mean, and the top's registers then meet the partition's mean.
+# The model's max_clock_tree_path is the latest of all clock sinks, the memories' clock pins
+# included, which arrive up to about 20 ps after the latest flop at SS (final.clocks). The top's
+# tree is balanced to that figure, and port budgets count from the mean arrival at the
+# registers, so the table is moved so that at a zero slew it states the flops' mean arrival
+# (early and late averaged), as this session times them with the clock port undriven.
 set latencies {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
   set inst [[ord::get_db_block] findInst [file dirname [get_full_name $pin]]]
@@ -128,12 +130,27 @@ foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-set shift [expr {$mean - [tcl::mathfunc::max {*}$latencies]}]
-puts [format "views: registers at %.1f ps on average, %.1f ps from the latest" $mean $shift]
 
 set file [open $stage_dir/${design}_$view.lib]
 set lines [split [read $file] \n]
 close $file
+set stated ""
+set in_max 0
+foreach line $lines {
+  if {[string match "*timing_type : max_clock_tree_path;*" $line]} {
+    set in_max 1
+  } elseif {$in_max && [regexp {^\s*values\("([-\d.]+)} $line -> first]} {
+    set stated $first
+    break
+  }
+}
+if {$stated eq ""} {
+  error "views: no max_clock_tree_path table in the timing model"
+}
+set shift [expr {$mean - $stated}]
+puts [format "views: flops at %.1f ps on average and %.1f ps at the latest; the model states %.1f ps, moved by %.1f ps" \
+  $mean [tcl::mathfunc::max {*}$latencies] $stated $shift]
+
 set in_max 0
 set edited {}
 foreach line $lines {
