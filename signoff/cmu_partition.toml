@@ -1,5 +1,9 @@
 include = "signoff/cmu_partition.limits.toml"
 design = "designs/cmu_partition.json"
+# The workload counts toggles on the final netlists of all four copies, which runs more than 50
+# times slower than the plain gate-level bench, and passed the 40-minute time-out at the first
+# whole run. Every time-out is therefore four times the default.
+patience = 4
 
 [files]
 synth = "build/flow/cmu_partition/synth.v"

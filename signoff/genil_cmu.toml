@@ -153,6 +153,24 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 [[allow]]
+what = "constant_output"
+names = [
+  "thr_data[62]", "thr_data[63]", "thr_data[64]", "thr_data[65]", "thr_data[66]", "thr_data[67]",
+  "thr_data[68]", "thr_data[69]", "thr_data[70]", "thr_data[71]", "thr_data[72]", "thr_data[73]",
+  "thr_data[74]", "thr_data[75]", "thr_data[76]", "thr_data[77]", "thr_data[78]", "thr_data[79]",
+  "thr_data[80]", "thr_data[81]", "thr_data[82]", "thr_data[83]", "thr_data[84]", "thr_data[85]",
+  "thr_data[86]", "thr_data[87]", "thr_data[88]", "thr_data[89]", "thr_data[90]", "thr_data[91]",
+  "thr_data[92]", "thr_data[93]", "thr_data[94]", "thr_data[95]", "thr_data[96]", "thr_data[97]",
+  "thr_data[98]", "thr_data[99]", "thr_data[100]", "thr_data[101]", "thr_data[102]",
+  "thr_data[103]", "thr_data[104]", "thr_data[105]", "thr_data[106]", "thr_data[107]",
+  "thr_data[108]", "thr_data[109]", "thr_data[110]", "thr_data[111]", "thr_data[112]",
+  "thr_data[113]", "thr_data[114]", "thr_data[115]", "thr_data[116]", "thr_data[117]",
+  "thr_data[118]", "thr_data[119]", "thr_data[120]", "thr_data[121]", "thr_data[122]",
+  "thr_data[123]", "thr_data[124]", "thr_data[125]", "thr_data[126]", "thr_data[127]"
+]
+reason = "the throttle message uses bits 61 to 0 of the 128-bit stream and drives bits 127 to 62 at 0, as the interface specification's message format states"
+
+[[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "a top chain takes a lockup latch at each change of clock domain"
