@@ -400,6 +400,7 @@ module genil_cmu_tb;
   int        set_bin    [PORTS][6];
   int        tr_index   [PORTS];
   int        tr_run     [PORTS];
+  int        tr_gap     [PORTS];            // an idle cycle every tr_gap cycles, 0 for none
   int        depth_lo   [PORTS];
   int        depth_hi   [PORTS];
   int        depth_walk [PORTS];
@@ -426,6 +427,7 @@ module genil_cmu_tb;
       end
       tr_index[k] = 0;
       tr_run[k] = 0;
+      tr_gap[k] = 0;
       depth_lo[k] = 0;
       depth_hi[k] = 1000;
       depth_walk[k] = 0;
@@ -455,7 +457,8 @@ module genil_cmu_tb;
       ev = tr_once[k].pop_front();
       return 1;
     end
-    if (tr_hold || tr_kind[k] == PAT_OFF || $urandom_range(99) >= tr_pct[k])
+    if (tr_hold || tr_kind[k] == PAT_OFF || (tr_gap[k] > 0 && cyc % tr_gap[k] == 0) ||
+        $urandom_range(99) >= tr_pct[k])
       return 0;
     case (tr_kind[k])
       PAT_REPEAT: begin
@@ -1129,6 +1132,7 @@ module genil_cmu_tb;
       longint hi;
       longint span;
       bit [31:0] rdata;
+      bit [31:0] above;                 // modulo 2^32, as the word wraps
       for (int i = 0; i <= max_retry; i++) begin
         lo = hist.lo_at(k, w, half, cyc - 4);
         reg_rw(0, hist_addr(k, w, half), 0, status, rdata);
@@ -1141,7 +1145,8 @@ module genil_cmu_tb;
         return;
       hi = hist.hi_now(k, w, half);
       span = hi - lo;
-      if (longint'((rdata - 32'(lo))) > span)
+      above = rdata - 32'(lo);
+      if (longint'(above) > span)
         fail($sformatf("port %0d word %0d %s = %0d, model range %0d to %0d", k, w,
                        half ? "sum" : "count", rdata, lo, hi));
     endtask
@@ -1492,7 +1497,7 @@ module genil_cmu_tb;
     static task test_credit_latency();
       int       edges;
       int       worst = 0;
-      bit [9:0] shared_rates [4] = '{10'h040, 10'h0C0, 10'h1A0, 10'h100};
+      bit [9:0] shared_rates [4] = '{10'h041, 10'h0C3, 10'h1A5, 10'h0FF};
       start_up();
       for (int i = 0; i < 4; i++) begin
         measure_depth_to_credit(8 * i + 2 * i + 1, (3 * i + 1) % CLASSES, edges);
@@ -1518,14 +1523,18 @@ module genil_cmu_tb;
           set_cls[k][i] = 3'($urandom_range(7));
       end
       // Several classes share each of queues 0 to 3 on every partition, with fractional rates
-      // at every global level, so the round-robin pointers move on every port. The writes come
-      // before any traffic, since ambiguous write cycles under traffic leave many hypotheses.
+      // at every global level, so the round-robin pointers move on every port. The rates are odd
+      // so that the lowest fraction bit of the bucket carries. Class 4 of partition 3 has queue 6
+      // to itself, where the low rates leave cycles without units. The writes come before any
+      // traffic, since ambiguous write cycles under traffic leave many hypotheses.
       for (int p = 0; p < PARTS; p++) begin
         bit [31:0] map = '0;
         for (int c = 0; c < CLASSES; c++)
           map[3*c +: 3] = 3'((c + p + $urandom_range(1)) % 4);
         if (p == 2)
           map[18 +: 3] = 3'd3;
+        if (p == 3)
+          map[12 +: 3] = 3'd6;
         reg_write(part_addr(p, 12'h001), map);
         for (int g = 0; g < 4; g++)
           set_rate(p, 0, g, shared_rates[(p + g) % 4]);
@@ -1895,16 +1904,20 @@ module genil_cmu_tb;
         tr_pct[k] = 100;
         tr_nset[k] = 3;
         set_bin[k][0] = 3;
-        set_bin[k][1] = 7;
+        set_bin[k][1] = 9;
         set_bin[k][2] = 15;
         set_cls[k][0] = 3'd1;
         set_cls[k][1] = 3'd4;
         set_cls[k][2] = 3'd6;
       end
-      // one bin hit every cycle on port 7 of each partition
+      // one word hit every cycle on port 7 of each partition, in the top bin, and an idle cycle
+      // every 40 on port 1
       for (int p = 0; p < PARTS; p++) begin
         tr_kind[8 * p + 7] = PAT_RAND;
         tr_nset[8 * p + 7] = 1;
+        set_cls[8 * p + 7][0] = 3'd6;
+        set_bin[8 * p + 7][0] = 15;
+        tr_gap[8 * p + 1] = 40;
       end
       depth_steady = 1;
       for (k = 0; k < PORTS; k++)
@@ -1921,7 +1934,7 @@ module genil_cmu_tb;
       answered = 0;
       ok_reads = 0;
       for (k = 0; k < PORTS; k += 3) begin
-        hist_read(k, {3'd4, 4'd7}, 0, value, status, 2);
+        hist_read(k, {3'd4, 4'd9}, 0, value, status, 2);
         answered++;
         if (status == 0)
           ok_reads++;
@@ -1932,11 +1945,21 @@ module genil_cmu_tb;
       end
       note($sformatf("%0d histogram reads under load, %0d with data", answered, ok_reads));
 
+      // A read that finds no free cycle and answers RETRY, then at once a read on a port that
+      // idles every 40 cycles, which must find its free cycle and answer OK.
+      for (int i = 0; i < 8; i++) begin
+        hist_read(8 * (i % 4), {3'd4, 4'd9}, 0, value, status, 0);
+        hist_read(8 * (i % 4) + 1, {3'd4, 4'd9}, 0, value, status, 0);
+        if (status != 0)
+          fail($sformatf("port %0d idles every 40 cycles, yet its read after a RETRY answered %0d",
+                         8 * (i % 4) + 1, status));
+      end
+
       // clear during back-to-back hits on one bin, and on interleaved ports
       reg_write(part_addr(0, 12'h000), 32'h81);
       reg_write(part_addr(2, 12'h000), 32'hFF);
       core_cycles(100);
-      hist_read(7, {3'd1, 4'd3}, 0, value, status, 40);
+      hist_read(7, {3'd6, 4'd15}, 0, value, status, 40);
       hist_read(23, {3'd1, 4'd3}, 1, value, status, 40);
 
       // occupancy log under traffic
@@ -2036,10 +2059,12 @@ module genil_cmu_tb;
       int        count;
       start_up();
 
-      // levels from 500, and 2 on queue 0 from 1000
+      // level 1 from 500 down to 350, and 2 on queue 0 from 1000
       for (int p = 0; p < PARTS; p++) begin
-        for (int q = 0; q < Q; q++)
+        for (int q = 0; q < Q; q++) begin
           reg_write(part_addr(p, 12'(12'h010 + 8 * q)), 500);
+          reg_write(part_addr(p, 12'(12'h011 + 8 * q)), 350);
+        end
         reg_write(part_addr(p, 12'h012), 1000);
         set_rate(p, 1, 0, 10'h0A0);
         set_rate(p, 2, 0, 10'h040);
@@ -2346,7 +2371,8 @@ module genil_cmu_tb;
         fail("BIST status set before any run");
 
       // configuration for the run to keep, and status counters for it to clear
-      reg_write(part_addr(0, 12'h002), 1);
+      // every log bank holds records when the run starts
+      write_all_parts(12'h002, 1);
       wait_table_ready();
       for (int p = 0; p < PARTS; p++)
         set_queue(p, 0, 300, 200, 20'hFFFFF, 20'hFFFFF, 0);
@@ -2356,9 +2382,12 @@ module genil_cmu_tb;
       set_glb(1, 1, 200, 150);
       set_rate(1, 1, 1, 10'h140);
       reg_write(part_addr(2, 12'h001), 32'h00FAC688);
+      // six classes on every port, so that many histogram words hold counts at the core reset
       for (int k = 0; k < PORTS; k++) begin
         tr_pct[k] = 70;
         depth_hi[k] = 600;
+        for (int i = 0; i < 6; i++)
+          set_cls[k][i] = 3'(k + 5 * i);
       end
       tr_hold = 0;
       core_cycles(300);
@@ -2422,8 +2451,9 @@ module genil_cmu_tb;
       tick_tight = 0;
       if (msg_throttles == 0)
         fail("no throttle message after BIST");
+      // the top takes one report every two cycles, and all 32 ports may hold one
       tr_hold = 1;
-      core_cycles(40);
+      core_cycles(120);
       read_ok(16'h0001, data);
       if (data[2:0] != 3'b101 || data[11:3] < 9'd253 || data[11:3] > 9'd256)
         fail($sformatf("STATUS %08h after the walk", data));
