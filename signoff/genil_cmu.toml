@@ -93,12 +93,6 @@ name = "fakeram7_2048x39"
 
 # RESET CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n", "trst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only while the clocks are stopped"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "outside pins, each asserted asynchronously and released through its own two-flop synchronizer"
@@ -107,6 +101,21 @@ reason = "outside pins, each asserted asynchronously and released through its ow
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 clears the TAP controller asynchronously, and TMS is held high while trst_n is released, so every TAP flop stays in Test-Logic-Reset whichever edge sees the release. The rest of the tck logic uses the synchronized reset"
+
+# SCAN PATHS OUTSIDE SHIFT
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "capture", "mbist", "tap"]
+reason = "outside shift each partition chain's first flop takes D, since scan_en is 0, so nothing crosses from the scan pins; the routed netlist is proved equal to the RTL with scan_en at 0, and the RTL reads no scan input"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_end"]
+to = ["scan_out"]
+modes = ["func", "capture", "mbist", "tap"]
+reason = "a chain's end latch drives only its scan_out, which the tester strobes in shift alone, where one tester clock drives tck and clk_core"
 
 # REGISTER CROSSING
 [[crossing]]
