@@ -49,14 +49,27 @@ def bumps(straps):
     return points
 
 
+# A bump's pad covers 16 um of its M9 strap, so each bump feeds the strap at points 2 um apart
+# along that length rather than at its centre alone.
+PAD_UM = 16.0
+PAD_STEP_UM = 2.0
+
+
+def pad_points(x, y, scale):
+    count = int(PAD_UM / PAD_STEP_UM) + 1
+    return [(x, y + round((index * PAD_STEP_UM - PAD_UM / 2) * scale)) for index in range(count)]
+
+
 def power_table(points, scale, def_path):
     lines = [
         "[power]",
         f"# Written by 'make power-sources' (flow/bumps.py) from {def_path}:",
-        "# one source for each bump, where the rail's M9 and M8 straps cross.",
+        "# each bump sits where the rail's M9 and M8 straps cross, and feeds the M9 strap at points",
+        f"# {PAD_STEP_UM:g} um apart under its {PAD_UM:g} um pad.",
     ]
     for net in NETS:
-        entries = [f'["M9", {x / scale:g}, {y / scale:g}]' for x, y in points[net]]
+        entries = [f'["M9", {px / scale:g}, {py / scale:g}]'
+                   for x, y in points[net] for px, py in pad_points(x, y, scale)]
         lines.append(f"sources.{net} = [")
         for index in range(0, len(entries), 4):
             lines.append("  " + ", ".join(entries[index:index + 4]) + ",")
