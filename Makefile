@@ -171,12 +171,16 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 	@echo "global route: $(TOP)"
 	@$(top_env) $(call run_pnr,flow/grt.tcl,$(LOGS)/$(TOP).grt.log)
 
+# The ECO takes redundant hold buffers off the routed top's near-critical paths and routes their
+# nets again, in place.
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb $(TOP_SDC) \
-  flow/common.tcl $(PNR_HOOKS) flow/route.tcl FORCE
+  flow/common.tcl $(PNR_HOOKS) flow/route.tcl flow/top/eco.tcl FORCE
 	$(call stamp,$(HOLD_MARGIN))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	@echo "detailed route: $(TOP)"
 	@$(top_env) $(call run_pnr,flow/route.tcl,$(LOGS)/$(TOP).route.log)
+	@echo "routed ECO: $(TOP)"
+	@$(top_env) ECO_OUT=route $(call run_pnr,flow/top/eco.tcl,$(LOGS)/$(TOP).eco.log)
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb $(TOP_SDC) \
   flow/common.tcl $(PNR_HOOKS) flow/final.tcl FORCE

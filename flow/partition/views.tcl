@@ -114,14 +114,15 @@ write_timing_model -library_name ${design}_$view $stage_dir/${design}_$view.lib
 
 # INSERTION DELAY
 # The model's max_clock_tree_path is the latest of all clock sinks, the memories' clock pins
-# included, which arrive up to about 20 ps after the latest flop at SS (final.clocks). The top's
-# tree is balanced to that figure, and port budgets count from the mean arrival at the
-# registers, so the table is moved so that at a zero slew it states the flops' mean arrival
-# (early and late averaged), as this session times them with the clock port undriven.
+# included, which arrive up to about 20 ps after the latest flop at SS (final.clocks). The table
+# is moved so that at a zero slew it states the latest flop (early and late averaged), as this
+# session times them with the clock port undriven, and the top's tree is balanced to that. Moved
+# to the flops' mean instead, it left the top's registers 26 ps ahead of the partitions' flops
+# after routing, and port_credit missed setup at the top by 17 ps.
 set latencies {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  set inst [[ord::get_db_block] findInst [file dirname [get_full_name $pin]]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+  if {$master eq "NULL" || [$master isBlock]} {
     continue
   }
   sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
@@ -147,9 +148,9 @@ foreach line $lines {
 if {$stated eq ""} {
   error "views: no max_clock_tree_path table in the timing model"
 }
-set shift [expr {$mean - $stated}]
-puts [format "views: flops at %.1f ps on average and %.1f ps at the latest; the model states %.1f ps, moved by %.1f ps" \
-  $mean [tcl::mathfunc::max {*}$latencies] $stated $shift]
+set shift [expr {[tcl::mathfunc::max {*}$latencies] - $stated}]
+puts [format "views: %d flops at %.1f ps on average and %.1f ps at the latest; the model states %.1f ps, moved by %.1f ps" \
+  [llength $latencies] $mean [tcl::mathfunc::max {*}$latencies] $stated $shift]
 
 set in_max 0
 set edited {}
