@@ -189,3 +189,123 @@ area with the utilization of the core. A dash marks a figure that the run did no
      - 0
      - 0
      - 2,665 um2, 74.8 %
+   * - top rerun with end lockups and port buffers restored (commit ae1efb2)
+     - 2026-12-26
+     - genil_cmu
+     - final
+     - +23.5 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0
+     - 2,801 um2, 74.9 %
+   * - :doc:`signoff_01_first_whole_runs`, top
+     - 2026-12-26
+     - genil_cmu
+     - sign-off
+     - +16.4 ps (sign-off, SS)
+     - 0
+     - +9.1 ps (sign-off, FF)
+     - -
+     - 6 (M4.S.2, sampled)
+     - 2,802 um2, 75.1 %
+   * - :doc:`signoff_01_first_whole_runs`, partition
+     - 2026-12-26
+     - cmu_partition
+     - sign-off
+     - +7.4 ps (sign-off, SS)
+     - 0
+     - +6.9 ps (sign-off, FF)
+     - -
+     - 0
+     - 10,812 um2, 64.0 %
+   * - :doc:`layout_08_partition_grid`, three M6 pairs
+     - 2026-12-26
+     - cmu_partition
+     - grt
+     - -43.4 ps (global route)
+     - -
+     - +7.4 ps (global route)
+     - 0
+     - -
+     - 61.7 %
+   * - :doc:`layout_08_partition_grid`, wide M5 at 0.3 um
+     - 2026-12-26
+     - cmu_partition
+     - final
+     - -5.8 ps
+     - -
+     - +9.1 ps
+     - 0
+     - 1,247
+     - 62.4 %
+   * - :doc:`layout_08_partition_grid`, wide M5 at 1.2 um
+     - 2026-12-26
+     - cmu_partition
+     - final
+     - -10.5 ps
+     - -
+     - +6.4 ps
+     - 0
+     - 754
+     - 62.2 %
+   * - :doc:`layout_08_partition_grid`, memory straps, narrow M5
+     - 2026-12-26
+     - cmu_partition
+     - final
+     - +3.7 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 734
+     - 10,654 um2, 62.6 %
+   * - :doc:`layout_08_partition_grid`, narrow pair over the west pins (commit ca192f6)
+     - 2026-12-26
+     - cmu_partition
+     - final
+     - +0.8 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 10,753 um2, 63.1 %
+   * - :doc:`layout_09_top_balance_and_eco`, view at the flops' mean
+     - 2026-12-26
+     - genil_cmu
+     - final
+     - -17.2 ps
+     - -
+     - +3.9 ps
+     - 0
+     - 0
+     - 74.9 %
+   * - :doc:`layout_09_top_balance_and_eco`, view at the latest flop
+     - 2026-12-26
+     - genil_cmu
+     - final
+     - -5.1 ps
+     - -
+     - +10.4 ps
+     - 0
+     - 0
+     - 74.9 %
+   * - :doc:`layout_09_top_balance_and_eco`, routed ECO (commit 114022a)
+     - 2026-12-26
+     - genil_cmu
+     - final
+     - +0.8 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 74.9 %
+   * - top with M4 keep-outs outside the partitions' edges (not kept)
+     - 2026-12-26
+     - genil_cmu
+     - final
+     - +15.0 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 3,443
+     - 74.9 %

@@ -254,7 +254,7 @@ if {[llength [get_clocks -quiet $clock]] == 0} {
   }
   puts $latency "entry: clock arrival at the first cells inside the copy; flat_*: from there to its registers"
   puts $latency "([llength $arrivals] in the last copy); view_*: the view's clock-tree delay at the entry slew,"
-  puts $latency "its max moved to the register mean; mean_gap: flat_mean less view_max; absolute: entry plus flat_mean."
+  puts $latency "its max set to the latest register at a zero slew; mean_gap: flat_mean less view_max; absolute: entry plus flat_mean."
 }
 close $latency
 
