@@ -222,7 +222,28 @@ The partition outline is estimated as follows.
    * - outline at 62% utilization
      - about 26,000 um2
 
-At 1.7:1 that gives about 124 x 210 um, with the long edges vertical. These figures are estimates. The outline will be replaced by one set from the measured cell area of the first placement.
+At 1.7:1 that gives about 124 x 210 um, with the long edges vertical. These figures were the first estimate.
+
+The floorplan script now sizes the core from the synthesized cell area and the scan flops, at 62% utilization. That gives the measured outline below, and the routed layouts of commit ca192f6 (partition) and 114022a (top) fill it as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - area
+     - cell area after routing
+     - utilization after routing
+   * - ``cmu_partition``
+     - 114.912 x 198.720 um (1.73:1)
+     - 22,835 um2
+     - 10,753 um2, with 3,652 um2 of memories
+     - 63.1%
+   * - ``genil_cmu``
+     - 336.528 x 406.080 um
+     - 136,657 um2
+     - 2,742 um2 in the spine, with 99,520 um2 of partitions and memories
+     - 74.8%
 
 Partition layout
 ~~~~~~~~~~~~~~~~
@@ -245,12 +266,12 @@ Top layout
 - Ports 0 to 15 enter on the west edge and 16 to 31 on the east, south to north. Each of these edges carries 1,296 port pins, about 15% of the M4 tracks of 430 um. The throttle stream, ring, clocks and resets are on the north edge, and the test port and scan pins on the south edge.
 - The top routes on M1 to M7 and never uses the reserved M6 bands over a partition. M8 and M9 carry power only.
 
-The estimated die is about 320 x 430 um. Two partition heights and one channel give the height. Two partition widths take 248 um of the width, which leaves about 72 um for the spine, the two channels beside it and the port-buffer strips. The die outline follows once the partition outline has been measured.
+The die was first estimated at about 320 x 430 um. Two partition heights and one channel give the height, and two partition widths, the spine, the channels and the port-buffer strips give the width. With the measured partition that is 336.528 x 406.080 um.
 
 Power
 -----
 
-The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which are the sign-off sources on M9. M8 and M9 carry only power. The partition grid is M1 and M2 rails, M5 straps and M6 straps outside the reserved bands, and those M6 straps are its supply pins. The top reaches them from M8 through via stacks.
+The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which are the sign-off sources on M9. M8 and M9 carry only power. The partition grid is M1 and M2 rails, M5 straps every 5.4 um, wide M5 straps over each memory, and a pair of M6 straps beside each side of every reserved band, and those M6 straps are its supply pins. The top reaches them from M8 through via stacks.
 
 The limit is 3% static drop per rail at 1.25 times the workload's power. Static drop scales with current, which makes this 2.4% at the power of the workload itself (16.8 mV of the 0.7 V supply). The current of a partition passes through the M9 and M8 straps of the top before it reaches the partition pins. The drop at a partition cell is therefore the top drop at that pin plus the drop inside the partition. The budget is split between the levels:
 
@@ -357,3 +378,8 @@ Size
 The requirements give about 72,000 cells per partition and about 32,000 for the logic of the top, 320,000 in all. ``QUEUES_PER_PORT`` is planned at 8 and accepted from 3 to 8. At 3 the total drops by about a third and event throughput is unchanged. The locked cell ceilings are twice the estimates (144,000 per partition and 64,000 for the top).
 
 Sign-off on this machine fits about 110,000 synthesized cells in one ASAP7 level, which is below the partition ceiling (R11). The first synthesis measures the cell count, recorded in runs/, and we set ``QUEUES_PER_PORT`` within 3 to 8 to come nearest to the estimate. A partition still above 110,000 cells at 3 queues takes the parameter below its range, as the requirements allow. The value in use is readable in the ``ID`` register.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0a47c93, the last change to rtl/. The first whole sign-off runs at both levels found no fault in it: equivalence, the gate-level bench and coverage pass at both levels, and the crossings pass once the scan paths outside shift are listed. From here on a change to the RTL needs a reason from a report, a review or a failing test, and is made as an ECO: a patch in eco/ that make applies to a copy, with a sign-off configuration of its own under the same limits.

@@ -6,6 +6,9 @@ the worst hold slack at FF at the last stage reached, on extracted wires once ro
 the total negative setup slack there. Overflow is that of global route, and area is the cell
 area with the utilization of the core. A dash marks a figure that the run did not reach.
 
+runs/signoff.csv holds the figures of the last whole sign-off run of each level, as the sign-off
+command writes them with ``--record``.
+
 .. list-table::
    :header-rows: 1
 
@@ -309,3 +312,13 @@ area with the utilization of the core. A dash marks a figure that the run did no
      - 0
      - 3,443
      - 74.9 %
+   * - partition's second whole sign-off run (commit 257c0dd, layout of commit ca192f6)
+     - 2026-12-26
+     - cmu_partition
+     - sign-off
+     - +2.5 ps (sign-off, SS)
+     - 0
+     - +9.7 ps (sign-off, FF)
+     - -
+     - 0
+     - 10,775 um2, 63.8 %

@@ -34,9 +34,9 @@ signoff_check() {
 }
 
 # FUNCTION
-# Both levels' bench and mutant runs go side by side, each on six cores.
+# Both levels' bench, coverage (from RTL freeze on) and mutant runs go side by side, each on six cores.
 for level in cmu_partition genil_cmu; do
-  (signoff_check build/signoff/ci-$level signoff/$level.toml --only lock,design,bench,mutants -j 6 \
+  (signoff_check build/signoff/ci-$level signoff/$level.toml --only lock,design,bench,coverage,mutants -j 6 \
     > build/signoff/ci-$level.out 2>&1; echo $? > build/signoff/ci-$level.status) &
 done
 wait

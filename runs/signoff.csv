@@ -1,0 +1,32 @@
+name,figure,value
+cmu_partition,bench_decision_to_message_cycles,8
+cmu_partition,bench_depth_to_credit_cycles,9
+cmu_partition,bench_events_per_cycle,32
+cmu_partition,cell_area_um2,10775.2
+cmu_partition,core_area_um2,22835.3
+cmu_partition,die_area_um2,22835.3
+cmu_partition,excepted_endpoints,48
+cmu_partition,exceptions,9
+cmu_partition,hold_slack_ns,0.009691
+cmu_partition,period_ns,0.709
+cmu_partition,power_mw,105.138
+cmu_partition,setup_slack_ns,0.002541
+cmu_partition,synth_cells,61292
+cmu_partition,timed_endpoints,70794
+cmu_partition,wire_length_um,587252
+genil_cmu,bench_decision_to_message_cycles,8
+genil_cmu,bench_depth_to_credit_cycles,9
+genil_cmu,bench_events_per_cycle,32
+genil_cmu,cell_area_um2,2801.96
+genil_cmu,core_area_um2,136657
+genil_cmu,die_area_um2,136657
+genil_cmu,excepted_endpoints,1976
+genil_cmu,exceptions,31
+genil_cmu,hold_slack_ns,0.009062
+genil_cmu,max_delays_ns,34.709
+genil_cmu,period_ns,0.709
+genil_cmu,power_mw,30.4377
+genil_cmu,setup_slack_ns,0.016382
+genil_cmu,synth_cells,10883
+genil_cmu,timed_endpoints,46710
+genil_cmu,wire_length_um,249383

@@ -8,46 +8,48 @@ The top after routing: the four partitions at the corners (the east pair mirrore
 
 ## Targets and results
 
-**Not signed off.** The sign-off command has not yet given SIGNOFF PASS at either level; what is open is listed below and in `signoff/pending`.
+**Not signed off.** Neither level has given SIGNOFF PASS. The RTL is frozen at commit 0a47c93. The layout figures below come from one flow run of commit 114022a at both levels (the flow is repeatable: three reruns gave the same figures), and the sign-off figures from the whole runs named in the last column.
 
 | target | limit | cmu_partition | genil_cmu | from |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +7.5 ps | +31.0 ps | flow, routed and extracted, run *Memory clock pins on buffers of their own* and the top rerun of commit 722544f |
-| hold at FF, 8 ps uncertainty | >= 0 | +6.4 ps | +5.6 ps | same runs |
-| setup and hold across the hierarchy | >= 0 | | +38.8 / +16.9 ps on crossing paths | run *First flat timing across the hierarchy* (layouts before the clock fix) |
-| router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | same runs as setup |
-| clock-pin slew at TT | <= 60 ps | 22.8 ps | 23.5 ps | same runs, `final.clocks` |
-| port registers from the mean clock at SS | <= 35.45 ps | 15.9 ps | 2.8 ps | same runs, `final.clocks` |
-| SLVT share of cells | <= 35% | 25.7% | 9.0% | same runs |
-| utilization | 62% (partition) | 62.7% | 74.8% (partitions as macros) | same runs |
-| outline | 1.7:1 partition | 114.9 x 198.7 um (1.73:1) | 336.5 x 406.1 um | same runs |
-| scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.3% | same runs, `final.chains`; shift simulation passes every chain (run *First scan shift through every chain*) |
-| synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 9,600 | run *First synthesis and the sizing parameter* |
-| events absorbed per cycle | 32 | 32.000 | | testbench `test=workload`, RTL, commit 0a47c93 |
-| depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency`, same commit |
-| congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency`, same commit |
-| static IR drop | 0.4% / 2.0% | not measured | not measured | the workload on the final netlist ran past the sign-off time-out |
-| mutants caught | 85% of 30 | 73% | 83% | CI's sign-off mutant runs on commit f439643 |
+| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +2.5 ps (sign-off), +0.8 ps (flow) | +0.8 ps (flow) | partition: whole sign-off run of commit 257c0dd on this layout; top: flow, routed and extracted, after its routed ECO |
+| hold at FF, 8 ps uncertainty | >= 0 | +9.7 ps (sign-off), +10.4 ps (flow) | +10.4 ps (flow) | same runs |
+| setup and hold across the hierarchy | >= 0 | | +0.8 / +10.4 ps, crossings +3.2 / +16.0 ps | run *Flat timing on the balanced view and the top ECO* (`make flat-timing`) |
+| router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | same flow run |
+| DRC | no class beyond a stock block's | pass | 6 markers of M4.S.2 at the partitions' west pins | partition: whole run of commit 257c0dd; top: first whole run (commit ae1efb2) |
+| static drop on each rail | 0.4% / 2.0% | 0.75% (VDD), 0.77% (VSS) | 1.68% without the partitions' power | partition: whole run of commit 257c0dd; top: first whole run, which counted the partitions at 0 mW |
+| power of the workload | | 105.1 mW (90.5 mW in memories) | 30.4 mW of its own | same runs |
+| clock-pin slew at TT | <= 60 ps | 29.3 ps (sign-off), 31.4 ps (flow) | 23.7 ps | partition: whole run; flow run, `final.clocks` |
+| port registers from the mean clock at SS | <= 35.45 ps | 14.2 ps | 3.8 ps | flow run, `final.clocks` |
+| SLVT share of cells | <= 35% | 25.5% | 9.3% | flow run |
+| outline and utilization | 62% (partition) | 114.9 x 198.7 um, 63.1% | 336.5 x 406.1 um, 74.8% (partitions as macros) | flow run |
+| scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.26% | flow run, `final.chains` |
+| synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 10,883 | whole sign-off runs (size check) |
+| events absorbed per cycle | 32 | 32.000 | | testbench `test=workload` in the whole sign-off runs |
+| depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency`, same runs |
+| congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency`, same runs |
+| coverage, lines and branches | 90% | 98.1%, 98.7% | 97.7%, 95.5% | partition: whole run of commit 257c0dd; top: coverage run of commit 78e0cf1, before the last bench changes |
+| mutants caught | 85% of 30 | 28 of 30 (93%) | 27 of 30 (90%) | partition: whole run of commit 257c0dd; top: mutant run on the bench of commit 32b65ee |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes and the design review table (doc/design_review.rst).
-- RTL of both levels at full size, with `QUEUES_PER_PORT` at 8.
-- Self-checking testbench with a reference model: all eleven runs pass on the RTL in the simulator and in the sign-off command's bench check.
-- Flow from synthesis to routed GDS at both levels, with scan chains stitched by placement, partition views written one corner per session, and the floorplan, scan and Vt targets held by scripts/check_floorplan.py and scripts/count_vt.py.
-- Four-state reset check on the RTL and on the synthesized netlists, and equivalence of each level's routed netlist with the RTL.
-- Scan shift simulation through all 72 chains on the final netlists (`make scan-shift`, about 20 minutes), flat timing across the hierarchy (`make flat-timing`) and the IR sharing check (`make ir-share`, which fails until sign-off gives an IR figure).
+- Specification (doc/plan.rst, with the measured outline and the RTL freeze), interface (doc/interface.rst), integration notes and the design review table (doc/design_review.rst).
+- RTL of both levels at full size, with `QUEUES_PER_PORT` at 8, frozen at commit 0a47c93.
+- Self-checking testbench with a reference model: all eleven runs pass on the RTL and on both netlists of each level (sign-off's gatesim), with coverage and mutants over their bars at both levels.
+- Flow from synthesis to routed GDS at both levels, with scan chains stitched by placement (every chain ends in a lockup latch), partition views written one corner per session, and a routed ECO at the top.
+- Whole sign-off runs of both levels on record (runs/signoff.csv, run *First whole sign-off runs of both levels*), with the partition's second whole run on the current grid.
+- Four-state reset check, equivalence of each level's routed netlist with the RTL, the floorplan and scan check, flat timing across the hierarchy in every mode and corner, and the scan shift simulation through all 72 chains (`make scan-shift`, about 20 minutes).
 
-Open (each has a row in signoff/pending, or is named here):
+Open (each has a row in signoff/pending):
 
-- Mutants: 25 of 30 caught over all modules at the top and 22 of 30 over the partition's modules, against 26. The survivors are listed in the pending rows. Two of the top's show only with a faulty memory, and the partition's need tests aimed at them.
-- Coverage, the gate-level runs of the bench, power and IR have no figure from a passing bench yet: the partition's whole run of 2026-12-25 used the bench before its test-port fix, and the workload on the final netlist ran past the sign-off time-out.
-- The partition's timing view puts its insertion delay about 30 ps later than flat timing measures (run *First flat timing across the hierarchy*).
-- The top level has not had a whole sign-off run, and the partition's last whole run is older than the clock and scan-input fixes.
-- RTL freeze is not declared.
+- The partition's static drop is 0.75% against 0.4%. The worst pins stand beside the memory clock buffers west of the west memory column, where the rails are fed from one M5 strap only (run *Partition supply grid for the drop limit*).
+- The top's drop has not yet been judged with the partitions' own power (106 mW each); the second whole run of the top is the first that can.
+- Six M4 spacing markers (M4.S.2) at the partitions' west pins in the top's DRC sample.
+- The top's levels check stays open until the partition passes.
 
+## Building
 ## Building
 
 ```
