@@ -12,10 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 pairs keep their first width and place. Widened to 0.216 um, a pair stood over the pin
-# edges of four macros at an offset of 0.3 um and left the router 1,179 violations there; moved to
-# 1.2 um, it left 719 on M4 at the same pins.
+# The M5 pairs keep their first width and place, and a second set stands half a pitch over.
+# Widened to 0.216 um, a pair stood over the pin edges of four macros at an offset of 0.3 um and
+# left the router 1,179 violations there; moved to 1.2 um, it left 719 on M4 at the same pins.
+# With one set, the worst drop (0.77%) stood in the strip west of the west memory column, whose
+# rails reached a strap on one side only.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
 
 set strap_width 0.288
 set strap_gap 1.0

@@ -92,6 +92,43 @@ foreach name $partitions x [list $strip $strip $east_x $east_x] y [list 0 $north
   block_bands $x $y [expr {$x + $part_width}] $part_height
 }
 
+# EDGE KEEP-OUTS
+# Inside its east and west edges the partition has M4 wires on tracks that carry no pin. A top
+# wire that ended on such a track just outside the edge stood 27 nm from one, against the deck's
+# 40 nm (M4.S.2, first whole sign-off run). So every M4 track without a pin is blocked for 60 nm
+# outside those edges, one track at a time: merged into wide blocks, the keep-outs drew wide-metal
+# spacing from the pins' own wires and left the router 3,443 violations.
+set m4 [[ord::get_db_tech] findLayer M4]
+set edge_strip [expr {round(0.06 * $dbu)}]
+set track_width [expr {round(0.024 * $dbu)}]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] first_track track_count step
+foreach name $partitions {
+  set inst [$block findInst $name]
+  set outline [$inst getBBox]
+  foreach edge [list [$outline xMin] [$outline xMax]] \
+          outside [list [expr {[$outline xMin] - $edge_strip}] [expr {[$outline xMax] + $edge_strip}]] {
+    set pin_tracks {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {abs([$box xMin] - $edge) <= $edge_strip || abs([$box xMax] - $edge) <= $edge_strip} {
+        dict set pin_tracks [expr {([$box yMin] + [$box yMax]) / 2}] 1
+      }
+    }
+    set x_low [expr {min($edge, $outside)}]
+    set x_high [expr {max($edge, $outside)}]
+    set first [expr {$first_track + (([$outline yMin] - $first_track + $step - 1) / $step) * $step}]
+    for {set y $first} {$y < [$outline yMax]} {incr y $step} {
+      if {![dict exists $pin_tracks $y]} {
+        odb::dbObstruction_create $block $m4 $x_low [expr {$y - $track_width / 2}] $x_high \
+          [expr {$y + $track_width / 2}]
+      }
+    }
+  }
+}
+
 # SPINE MEMORIES
 # The two source table banks stand back to back at the centre of the spine with their pins
 # facing the logic on either side. The throttle queue is at the north end, clear of the pins.
