@@ -224,7 +224,7 @@ The partition outline is estimated as follows.
 
 At 1.7:1 that gives about 124 x 210 um, with the long edges vertical. These figures were the first estimate.
 
-The floorplan script now sizes the core from the synthesized cell area and the scan flops, at 62% utilization. That gives the measured outline below, and the routed layouts of commit ca192f6 (partition) and 114022a (top) fill it as shown.
+The floorplan script now sizes the core from the synthesized cell area and the scan flops, at 62% utilization. That gives the measured outline below, and the routed layouts of commit 56891a3 fill it as shown.
 
 .. list-table::
    :header-rows: 1
@@ -237,13 +237,13 @@ The floorplan script now sizes the core from the synthesized cell area and the s
    * - ``cmu_partition``
      - 114.912 x 198.720 um (1.73:1)
      - 22,835 um2
-     - 10,753 um2, with 3,652 um2 of memories
-     - 63.1%
+     - 10,459 um2, with 3,652 um2 of memories
+     - 61.8%
    * - ``genil_cmu``
      - 336.528 x 406.080 um
      - 136,657 um2
-     - 2,742 um2 in the spine, with 99,520 um2 of partitions and memories
-     - 74.8%
+     - 2,892 um2 in the spine, with 99,520 um2 of partitions and memories
+     - 74.9%
 
 Partition layout
 ~~~~~~~~~~~~~~~~
@@ -271,7 +271,7 @@ The die was first estimated at about 320 x 430 um. Two partition heights and one
 Power
 -----
 
-The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which are the sign-off sources on M9. M8 and M9 carry only power. The partition grid is M1 and M2 rails, M5 straps every 5.4 um, wide M5 straps over each memory, and a pair of M6 straps beside each side of every reserved band, and those M6 straps are its supply pins. The top reaches them from M8 through via stacks.
+The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which are the sign-off sources on M9. M8 and M9 carry only power. The partition grid is M1 and M2 rails, two sets of M5 straps 2.7 um apart, wide M5 straps over each memory, and a pair of M6 straps beside each side of every reserved band, and those M6 straps are its supply pins. The top reaches them from M8 through via stacks.
 
 The limit is 3% static drop per rail at 1.25 times the workload's power. Static drop scales with current, which makes this 2.4% at the power of the workload itself (16.8 mV of the 0.7 V supply). The current of a partition passes through the M9 and M8 straps of the top before it reaches the partition pins. The drop at a partition cell is therefore the top drop at that pin plus the drop inside the partition. The budget is split between the levels:
 

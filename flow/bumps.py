@@ -77,12 +77,15 @@ def power_table(points, scale, def_path):
     return "\n".join(lines) + "\n"
 
 
-# The [power] table of the configuration is replaced, or added at its end.
+# The [power] table of the configuration is replaced, or added at its end. Keys written by hand
+# stand ahead of the generated comment, and are kept.
 def update(config_path, table):
     with open(config_path) as stream:
         text = stream.read()
     match = re.search(r"^\[power\]\n.*?(?=^\[|\Z)", text, flags=re.M | re.S)
     if match:
+        kept = match.group(0)[len("[power]\n"):].split("# Written by", 1)[0]
+        table = "[power]\n" + kept + table[len("[power]\n"):]
         text = text[:match.start()] + table + ("\n" if match.end() < len(text) else "") + text[match.end():]
     else:
         text = text.rstrip("\n") + "\n\n" + table

@@ -11,7 +11,7 @@ from both ends over that span drops about 6.6 mV, which matches the 4 to 8 mV se
 standard cells. The memories drew their current through the one or two M5 straps that crossed
 each of them, and dropped 14 to 30 mV.
 
-We tried five grids before one routed clean:
+We tried five grids before one routed clean, and then added a second set of M5 straps:
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,42 @@ The whole sign-off run on this layout (commit 257c0dd):
      - +2.9 ps, +8.2 ps
      - +0.8 ps, +10.4 ps
 
-The limit is still missed. All of the worst pins lie in a strip about 3 um wide west of the west
-memory column, where each memory's clock buffer (a BUFx12f) stands. The rails there end at the
-memory's halo and are fed from one M5 strap on their west side only. The next grid should add a
-second set of M5 pairs half a pitch over, which also puts one in that strip. That was not run.
+On that grid all of the worst pins lay in a strip about 3 um wide west of the west memory
+column, where each memory's clock buffer (a BUFx12f) stands. The rails there end at the memory's
+halo and reached an M5 strap on their west side only.
+
+Second M5 set
+-------------
+
+A second set of 0.12 um M5 pairs now stands half a pitch (2.7 um) from the first, which puts one
+in that strip and halves the M5 run between straps everywhere. We ran the flow into a separate
+build folder and the sign-off command's power and drop checks on it, with a copy of the
+partition's configuration that points at that folder (``--only power,ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one M5 set
+     - two M5 sets
+   * - drop on VDD
+     - 0.75% (5.26 mV)
+     - 0.435% (3.05 mV), at ``g_port[3]``'s histogram memory
+   * - drop on VSS
+     - 0.77% (5.39 mV)
+     - 0.472% (3.31 mV), at ``g_port[7]``'s histogram memory
+   * - power of the workload
+     - 105.1 mW
+     - 105.5 mW
+   * - setup at SS, hold at FF (flow, routed)
+     - +0.8 ps, +10.4 ps
+     - +6.6 ps, +9.8 ps
+   * - router violations, utilization
+     - 0, 63.1%
+     - 0, 61.8%
+
+The limit is still missed by 0.07 points. The worst pins are now the east column's histogram
+memories, each of which draws about 9.7 mW (7.7 mW by the kit's Liberty and the specification's
+2.0 mW on top) through three 0.312 um M5 straps. Wider or more of those straps are the next
+step; on the east column they must stay clear of the pin edge, which faces east there. That was
+not run.

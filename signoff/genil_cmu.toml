@@ -185,6 +185,10 @@ names = ["*lockup*"]
 reason = "a top chain takes a lockup latch at each change of clock domain"
 
 [power]
+# Each partition draws the workload's power of its own sign-off run on the current layout
+# (105.5 mW). The command counts a hardened block's own run only when that run judged the same
+# GDS, and the top's run can start before it.
+macro_mw.cmu_partition = 105.5
 # Written by 'make power-sources' (flow/bumps.py) from build/flow/genil_cmu/final.def:
 # each bump sits where the rail's M9 and M8 straps cross, and feeds the M9 strap at points
 # 2 um apart under its 16 um pad.

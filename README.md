@@ -8,21 +8,21 @@ The top after routing: the four partitions at the corners (the east pair mirrore
 
 ## Targets and results
 
-**Not signed off.** Neither level has given SIGNOFF PASS. The RTL is frozen at commit 0a47c93. The layout figures below come from one flow run of commit 114022a at both levels (the flow is repeatable: three reruns gave the same figures), and the sign-off figures from the whole runs named in the last column.
+**Not signed off.** Neither level has given SIGNOFF PASS. The RTL is frozen at commit 0a47c93. The layout figures below come from one flow run of commit 56891a3 at both levels (the flow is repeatable: reruns gave the same figures), and the sign-off figures from the whole runs named in the last column.
 
 | target | limit | cmu_partition | genil_cmu | from |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +2.5 ps (sign-off), +0.8 ps (flow) | +0.8 ps (flow) | partition: whole sign-off run of commit 257c0dd on this layout; top: flow, routed and extracted, after its routed ECO |
-| hold at FF, 8 ps uncertainty | >= 0 | +9.7 ps (sign-off), +10.4 ps (flow) | +10.4 ps (flow) | same runs |
+| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +6.6 ps | +13.3 ps | flow, routed and extracted (the top after its routed ECO); the partition's last whole sign-off run, on the grid before, read +2.5 ps |
+| hold at FF, 8 ps uncertainty | >= 0 | +9.8 ps | +9.5 ps | same flow run; the partition's last whole run read +9.7 ps |
 | setup and hold across the hierarchy | >= 0 | | +0.8 / +10.4 ps, crossings +3.2 / +16.0 ps | run *Flat timing on the balanced view and the top ECO* (`make flat-timing`) |
 | router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | same flow run |
 | DRC | no class beyond a stock block's | pass | 6 markers of M4.S.2 at the partitions' west pins | partition: whole run of commit 257c0dd; top: first whole run (commit ae1efb2) |
-| static drop on each rail | 0.4% / 2.0% | 0.75% (VDD), 0.77% (VSS) | 1.68% without the partitions' power | partition: whole run of commit 257c0dd; top: first whole run, which counted the partitions at 0 mW |
-| power of the workload | | 105.1 mW (90.5 mW in memories) | 30.4 mW of its own | same runs |
-| clock-pin slew at TT | <= 60 ps | 29.3 ps (sign-off), 31.4 ps (flow) | 23.7 ps | partition: whole run; flow run, `final.clocks` |
-| port registers from the mean clock at SS | <= 35.45 ps | 14.2 ps | 3.8 ps | flow run, `final.clocks` |
-| SLVT share of cells | <= 35% | 25.5% | 9.3% | flow run |
-| outline and utilization | 62% (partition) | 114.9 x 198.7 um, 63.1% | 336.5 x 406.1 um, 74.8% (partitions as macros) | flow run |
+| static drop on each rail | 0.4% / 2.0% | 0.435% (VDD), 0.472% (VSS) | 1.68% without the partitions' power | partition: sign-off power and drop run on this layout (run *Partition supply grid for the drop limit*); top: first whole run, which counted the partitions at 0 mW |
+| power of the workload | | 105.5 mW (about 90 mW in memories) | 30.4 mW of its own | same runs |
+| clock-pin slew at TT | <= 60 ps | 30.2 ps | 23.6 ps | flow run, `final.clocks` |
+| port registers from the mean clock at SS | <= 35.45 ps | 11.0 ps | 3.4 ps | flow run, `final.clocks` |
+| SLVT share of cells | <= 35% | 28.4% | 7.3% | flow run |
+| outline and utilization | 62% (partition) | 114.9 x 198.7 um, 61.8% | 336.5 x 406.1 um, 74.9% (partitions as macros) | flow run |
 | scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.26% | flow run, `final.chains` |
 | synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 10,883 | whole sign-off runs (size check) |
 | events absorbed per cycle | 32 | 32.000 | | testbench `test=workload` in the whole sign-off runs |
