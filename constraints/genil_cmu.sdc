@@ -11,12 +11,6 @@ set scan_budget 71
 set tap_budget 9000
 source [file join [file dirname [info script]] genil_cmu_ports.sdc]
 
-# SLEW
-# A partition's output drives its top wire through the timing view's output resistance, and the
-# flow's repairs stopped at the library's 320 ps while sign-off read 331 ps at SS on
-# u_part0/reg_rsp_rdata[24]. The flow keeps 30 ps in hand.
-set_max_transition 290 [current_design]
-
 # EXCEPTIONS AT CORE SPEED
 source [file join [file dirname [info script]] genil_cmu_exceptions.sdc]
 
