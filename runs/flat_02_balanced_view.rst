@@ -65,3 +65,12 @@ levels are balanced to within 4 ps.
 
 Not checked: corner-specific parasitics (one SPEF per level), crosstalk, and slew and load limits
 in flat.
+
+Rerun on the final layouts
+--------------------------
+
+The same ``make -j2 flat-timing`` on the layouts of commit 56891a3 (the partition's second M5
+set and the top's edge keep-outs) passed in all fifteen sessions. Setup at SS is +6.0 ps
+(crossing +16.8 ps), hold at FF +9.5 ps (crossing +22.4 ps), and setup at TT +102.0 ps, in every
+mode but shift, whose setup is +439.3 ps at SS. The partitions' registers sit at 398 to 412 ps at
+SS (entry plus flat mean), around the top's reference register.

@@ -322,3 +322,13 @@ command writes them with ``--record``.
      - -
      - 0
      - 10,775 um2, 63.8 %
+   * - :doc:`layout_10_top_edges_and_slew`, second whole sign-off run of the top (commit 56891a3)
+     - 2026-12-26
+     - genil_cmu
+     - sign-off
+     - +10.4 ps (sign-off, SS)
+     - 0
+     - +8.2 ps (sign-off, FF)
+     - -
+     - 3,552 (M4.W.3, sampled)
+     - 2,893 um2, 75.2 %

@@ -17,16 +17,16 @@ cmu_partition,wire_length_um,587252
 genil_cmu,bench_decision_to_message_cycles,8
 genil_cmu,bench_depth_to_credit_cycles,9
 genil_cmu,bench_events_per_cycle,32
-genil_cmu,cell_area_um2,2801.96
+genil_cmu,cell_area_um2,2893.11
 genil_cmu,core_area_um2,136657
 genil_cmu,die_area_um2,136657
-genil_cmu,excepted_endpoints,1976
+genil_cmu,excepted_endpoints,2008
 genil_cmu,exceptions,31
-genil_cmu,hold_slack_ns,0.009062
+genil_cmu,hold_slack_ns,0.008207
 genil_cmu,max_delays_ns,34.709
 genil_cmu,period_ns,0.709
-genil_cmu,power_mw,30.4377
-genil_cmu,setup_slack_ns,0.016382
+genil_cmu,power_mw,30.4992
+genil_cmu,setup_slack_ns,0.010369
 genil_cmu,synth_cells,10883
-genil_cmu,timed_endpoints,46710
-genil_cmu,wire_length_um,249383
+genil_cmu,timed_endpoints,46720
+genil_cmu,wire_length_um,250939

@@ -8,28 +8,29 @@ The top after routing: the four partitions at the corners (the east pair mirrore
 
 ## Targets and results
 
-**Not signed off.** Neither level has given SIGNOFF PASS. The RTL is frozen at commit 0a47c93. The layout figures below come from one flow run of commit 56891a3 at both levels (the flow is repeatable: reruns gave the same figures), and the sign-off figures from the whole runs named in the last column.
+**Not signed off.** Neither level has given SIGNOFF PASS. The RTL is frozen at commit 0a47c93. The layout figures come from one flow run of commit 56891a3 at both levels (the flow is repeatable: reruns gave the same figures), and the sign-off figures from the whole runs named in the last column: the partition's of commit 257c0dd (on its grid before the second M5 set) and the top's of commit 56891a3.
 
 | target | limit | cmu_partition | genil_cmu | from |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +6.6 ps | +13.3 ps | flow, routed and extracted (the top after its routed ECO); the partition's last whole sign-off run, on the grid before, read +2.5 ps |
-| hold at FF, 8 ps uncertainty | >= 0 | +9.8 ps | +9.5 ps | same flow run; the partition's last whole run read +9.7 ps |
-| setup and hold across the hierarchy | >= 0 | | +0.8 / +10.4 ps, crossings +3.2 / +16.0 ps | run *Flat timing on the balanced view and the top ECO* (`make flat-timing`) |
-| router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | same flow run |
-| DRC | no class beyond a stock block's | pass | 6 markers of M4.S.2 at the partitions' west pins | partition: whole run of commit 257c0dd; top: first whole run (commit ae1efb2) |
-| static drop on each rail | 0.4% / 2.0% | 0.435% (VDD), 0.472% (VSS) | 1.68% without the partitions' power | partition: sign-off power and drop run on this layout (run *Partition supply grid for the drop limit*); top: first whole run, which counted the partitions at 0 mW |
-| power of the workload | | 105.5 mW (about 90 mW in memories) | 30.4 mW of its own | same runs |
+| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +6.6 ps (flow); +2.5 ps (sign-off, earlier grid) | +10.4 ps (sign-off); +13.3 ps (flow) | flow run and whole runs |
+| hold at FF, 8 ps uncertainty | >= 0 | +9.8 ps (flow); +9.7 ps (sign-off, earlier grid) | +8.2 ps (sign-off); +9.5 ps (flow) | same |
+| setup and hold across the hierarchy | >= 0 | | +6.0 / +9.5 ps, crossings +16.8 / +22.4 ps | `make flat-timing` on the layouts of commit 56891a3 (run *Flat timing on the balanced view and the top ECO*) |
+| router violations, antenna, wiring faults | 0 | 0, 0, 0 | 0, 0, 0 | flow run |
+| DRC | no class beyond a stock block's | pass (earlier grid) | 3,552 markers of M4.W.3 inside the partitions' area (sampled) | whole runs |
+| slew, capacitance, fanout | Liberty's | pass (earlier grid) | 331 ps against 320 ps on one partition output at SS | whole runs |
+| static drop on each rail | 0.4% / 2.0% | 0.435% (VDD), 0.472% (VSS) | 1.80% with the partitions at 0 mW; 7.6% (VDD) with them at 105.5 mW each | partition: sign-off power and drop run on this layout; top: whole run, and a power and drop run with the partitions' power stated |
+| power of the workload | | 105.5 mW (about 90 mW in memories) | 30.5 mW of its own | same runs |
 | clock-pin slew at TT | <= 60 ps | 30.2 ps | 23.6 ps | flow run, `final.clocks` |
 | port registers from the mean clock at SS | <= 35.45 ps | 11.0 ps | 3.4 ps | flow run, `final.clocks` |
 | SLVT share of cells | <= 35% | 28.4% | 7.3% | flow run |
 | outline and utilization | 62% (partition) | 114.9 x 198.7 um, 61.8% | 336.5 x 406.1 um, 74.9% (partitions as macros) | flow run |
-| scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.26% | flow run, `final.chains` |
-| synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 10,883 | whole sign-off runs (size check) |
-| events absorbed per cycle | 32 | 32.000 | | testbench `test=workload` in the whole sign-off runs |
+| scan chains, length spread | 16 and 8, <= 2% | 16, 0.20% | 8, 0.26% | flow run, `final.chains`; `make scan-shift` passes all 72 chains (layout of commit 114022a) |
+| synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 10,883 | whole runs (size check) |
+| events absorbed per cycle | 32 | 32.000 | | testbench `test=workload` in the whole runs |
 | depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency`, same runs |
 | congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency`, same runs |
-| coverage, lines and branches | 90% | 98.1%, 98.7% | 97.7%, 95.5% | partition: whole run of commit 257c0dd; top: coverage run of commit 78e0cf1, before the last bench changes |
-| mutants caught | 85% of 30 | 28 of 30 (93%) | 27 of 30 (90%) | partition: whole run of commit 257c0dd; top: mutant run on the bench of commit 32b65ee |
+| coverage, lines and branches | 90% | 98.1%, 98.7% | 97.7%, 95.5% | whole runs |
+| mutants caught | 85% of 30 | 28 of 30 (93%) | 27 of 30 (90%) | whole runs |
 
 ## What is closed and what is open
 
@@ -37,16 +38,16 @@ Closed:
 
 - Specification (doc/plan.rst, with the measured outline and the RTL freeze), interface (doc/interface.rst), integration notes and the design review table (doc/design_review.rst).
 - RTL of both levels at full size, with `QUEUES_PER_PORT` at 8, frozen at commit 0a47c93.
-- Self-checking testbench with a reference model: all eleven runs pass on the RTL and on both netlists of each level (sign-off's gatesim), with coverage and mutants over their bars at both levels.
+- Self-checking testbench with a reference model: all eleven runs pass on the RTL and on both netlists of each level (sign-off's gatesim, including the BIST and test-port runs), with coverage and mutants over their bars at both levels.
 - Flow from synthesis to routed GDS at both levels, with scan chains stitched by placement (every chain ends in a lockup latch), partition views written one corner per session, and a routed ECO at the top.
-- Whole sign-off runs of both levels on record (runs/signoff.csv, run *First whole sign-off runs of both levels*), with the partition's second whole run on the current grid.
+- Whole sign-off runs of both levels on record (runs/signoff.csv). The partition's was OPEN on its drop alone; the top's passed 26 checks.
 - Four-state reset check, equivalence of each level's routed netlist with the RTL, the floorplan and scan check, flat timing across the hierarchy in every mode and corner, and the scan shift simulation through all 72 chains (`make scan-shift`, about 20 minutes).
 
 Open (each has a row in signoff/pending):
 
-- The partition's static drop is 0.75% against 0.4%. The worst pins stand beside the memory clock buffers west of the west memory column, where the rails are fed from one M5 strap only (run *Partition supply grid for the drop limit*).
-- The top's drop has not yet been judged with the partitions' own power (106 mW each); the second whole run of the top is the first that can.
-- Six M4 spacing markers (M4.S.2) at the partitions' west pins in the top's DRC sample.
+- Static drop. The sign-off command adds the locked memory powers to the memory models' own Liberty power, so a 128x64 memory counts 9.7 mW against the specification's 2.0 mW and the memories carry 90 of the partition's 105.5 mW. On that basis the partition reads 0.47% against 0.4%, and the top 7.6% against 2.0% once it counts the partitions.
+- The top's DRC sample has 3,552 M4.W.3 markers inside the partitions' area, first seen on the partition with its second M5 set; the partition's own whole run on that grid has not been run.
+- One partition output (u_part0/reg_rsp_rdata[24]) slews 331 ps at SS on its top wire, against 320 ps.
 - The top's levels check stays open until the partition passes.
 
 ## Building
