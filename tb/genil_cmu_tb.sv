@@ -1365,7 +1365,7 @@ module genil_cmu_tb;
         reg_write(part_addr(p, l), data);
     endtask
 
-    // TEST HELPERS
+    // TEST TASKS
     static task send_event(int k, bit [11:0] source, bit [2:0] cls, bit [23:0] latency, bit [19:0] depth,
                               bit [4:0] ingress = 5'd3);
       tr_once[k].push_back(make_event(source, cls, latency, depth, ingress));
