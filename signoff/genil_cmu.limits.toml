@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 64000                       # twice the top's own estimate of 32,000
 
 [limits]
-ir_drop_pct = 2.0                   # share of 2.4% (3% at 1.25 times the workload's power); each partition has 0.4
+ir_drop_pct = 1.5                   # share of 2.4% (3% at 1.25 times the workload's power); partition 0.6, reserve 0.3
 
 [routing]
 top_layer = "M7"
@@ -78,3 +78,9 @@ max = 12
 [[goal]]
 figure = "bench_decision_to_message_cycles"
 max = 16
+
+# Outline set by the partitions, spine and channels, measured at RTL freeze: 336.528 x 406.080 um.
+[[goal]]
+figure = "die_area_um2"
+min = 135900
+max = 137400
