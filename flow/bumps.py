@@ -7,14 +7,18 @@ STRIPE = re.compile(r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?
 
 
 def read_straps(def_path):
-    straps = {net: {"M8": [], "M9": []} for net in NETS}
+    straps = {net: [] for net in NETS}
     scale = 1000
+    die = None
     net = None
     in_special = False
     with open(def_path) as stream:
         for line in stream:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
             elif line.startswith("SPECIALNETS"):
                 in_special = True
             elif line.startswith("END SPECIALNETS"):
@@ -25,51 +29,65 @@ def read_straps(def_path):
                     net = start[1] if start[1] in NETS else None
                 if net is None:
                     continue
-                for layer, _, x1, y1, x2, y2 in STRIPE.findall(line):
-                    if layer in ("M8", "M9"):
-                        straps[net][layer].append(tuple(int(value) for value in (x1, y1, x2, y2)))
-    return straps, scale
+                for layer, width, x1, y1, x2, y2 in STRIPE.findall(line):
+                    if layer == "M9" and x1 == x2:
+                        straps[net].append((int(x1), int(width), min(int(y1), int(y2)), max(int(y1), int(y2))))
+    if die is None:
+        sys.exit(f"bumps: no DIEAREA in {def_path}")
+    return straps, die, scale
 
 
-# Each rail's bumps stand 50 um apart, over the crossings of its own M9 and M8 straps, and the
-# two rails' grids are offset by half a pitch.
-def bumps(straps):
-    points = {}
-    for net in NETS:
-        found = set()
-        for x1, y1, x2, y2 in straps[net]["M9"]:
-            if x1 != x2:
-                continue
-            low, high = sorted((y1, y2))
-            for u1, v1, u2, v2 in straps[net]["M8"]:
-                left, right = sorted((u1, u2))
-                if v1 == v2 and low <= v1 <= high and left <= x1 <= right:
-                    found.add((x1, v1))
-        points[net] = sorted(found, key=lambda point: (point[1], point[0]))
-    return points
-
-
-# A bump's pad covers 16 um of its M9 strap, so each bump feeds the strap at points 2 um apart
-# along that length rather than at its centre alone.
 PAD_UM = 16.0
 PAD_STEP_UM = 2.0
 
 
-def pad_points(x, y, scale):
+# BUMP SITES
+# One 50 um grid over the whole block, centred on the die, with VDD and VSS bumps alternating
+# as on a chessboard. Each row and column holds as many sites as leave every pad inside the die.
+# The corner site at the south-west is VDD.
+BUMP_PITCH_UM = 50.0
+
+
+def sites(die, scale):
+    pitch = round(BUMP_PITCH_UM * scale)
+    pad = round(PAD_UM * scale)
+    columns = (die[0] - pad) // pitch + 1
+    rows = (die[1] - pad) // pitch + 1
+    x0 = (die[0] - (columns - 1) * pitch) // 2
+    y0 = (die[1] - (rows - 1) * pitch) // 2
+    found = {net: [] for net in NETS}
+    for row in range(rows):
+        for column in range(columns):
+            net = NETS[(row + column) % 2]
+            found[net].append((x0 + column * pitch, y0 + row * pitch))
+    return found
+
+
+# A bump's pad joins every M9 strap of its rail that lies wholly under it, and each such strap
+# is fed at points 2 um apart along the pad.
+def pad_points(x, y, straps, scale):
+    half = round(PAD_UM / 2 * scale)
     count = int(PAD_UM / PAD_STEP_UM) + 1
-    return [(x, y + round((index * PAD_STEP_UM - PAD_UM / 2) * scale)) for index in range(count)]
+    points = []
+    for strap_x, width, low, high in straps:
+        if abs(strap_x - x) + width / 2 > half:
+            continue
+        for index in range(count):
+            point_y = y + round((index * PAD_STEP_UM - PAD_UM / 2) * scale)
+            if low <= point_y <= high:
+                points.append((strap_x, point_y))
+    return points
 
 
 def power_table(points, scale, def_path):
     lines = [
         "[power]",
         f"# Written by 'make power-sources' (flow/bumps.py) from {def_path}:",
-        "# each bump sits where the rail's M9 and M8 straps cross, and feeds the M9 strap at points",
-        f"# {PAD_STEP_UM:g} um apart under its {PAD_UM:g} um pad.",
+        f"# bumps on one {BUMP_PITCH_UM:g} um grid centred on the die, VDD and VSS alternating, each",
+        f"# feeding its rail's M9 straps under its {PAD_UM:g} um pad at points {PAD_STEP_UM:g} um apart.",
     ]
     for net in NETS:
-        entries = [f'["M9", {px / scale:g}, {py / scale:g}]'
-                   for x, y in points[net] for px, py in pad_points(x, y, scale)]
+        entries = [f'["M9", {px / scale:g}, {py / scale:g}]' for px, py in points[net]]
         lines.append(f"sources.{net} = [")
         for index in range(0, len(entries), 4):
             lines.append("  " + ", ".join(entries[index:index + 4]) + ",")
@@ -100,11 +118,16 @@ def main():
     parser.add_argument("--update", metavar="TOML", help="configuration whose [power] table is replaced")
     args = parser.parse_args()
 
-    straps, scale = read_straps(args.def_file)
-    points = bumps(straps)
-    for net in NETS:
-        if not points[net]:
-            sys.exit(f"bumps: {net} has no crossing of M9 and M8 straps in {args.def_file}")
+    straps, die, scale = read_straps(args.def_file)
+    points = {}
+    for net, places in sites(die, scale).items():
+        points[net] = []
+        for x, y in places:
+            fed = pad_points(x, y, straps[net], scale)
+            if not fed:
+                sys.exit(f"bumps: the {net} bump at ({x / scale:g}, {y / scale:g}) finds no M9 strap of its rail")
+            points[net].extend(fed)
+        print(f"bumps: {net} {len(places)} bumps, {len(points[net])} feed points", file=sys.stderr)
     table = power_table(points, scale, args.def_file)
     if args.out:
         with open(args.out, "w") as stream:

@@ -4,23 +4,40 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# CORE GRID
-# M8 and M9 carry power alone. Each rail's M9 straps stand 50 um apart, under the bumps, and the
-# two rails alternate every 25 um. The M9 straps are the supply pins, where the bumps land. The
-# cut pitches keep the vias between the upper straps at the spacing that the rule deck asks for.
-set bump_pitch 50.0
-set rail_gap [expr {$bump_pitch / 2}]
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
 
+# CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$rail_gap - 1.6}] -pitch $bump_pitch \
-  -offset [expr {$rail_gap / 2}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$rail_gap - 1.6}] -pitch $bump_pitch \
-  -offset [expr {$rail_gap / 2}]
+
+# The M7 straps of the two rails alternate every 5.4 um, and each rail's set is symmetric about
+# the die's vertical centre line. The partitions stand symmetrically too, so the M7 straps land
+# on the same places of a mirrored copy as of an upright one, and the partition's own drop
+# analysis, fed at those places, holds for every copy.
+set m7_width 0.544
+set m7_pitch 5.4
+set m7_centre [expr {fmod($die_width / 2, $m7_pitch / 2)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_centre
+
+# M8 and M9 carry power alone, as a mesh of 2 um straps with the two rails alternating at the
+# wide-metal spacing of 1 um. The pattern is centred on the die, so that each rail's bumps,
+# which stand on one 50 um grid centred on the die, find the same straps under their pads.
+# The offsets place a strap's centre line, as they do for M7.
+set mesh_width 2.0
+set mesh_gap 1.0
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_gap)}]
+foreach layer {M8 M9} centre [list [expr {$die_height / 2}] [expr {$die_width / 2}]] {
+  set offset [expr {fmod($centre - ($mesh_width + $mesh_gap) / 2, $mesh_pitch)}]
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+    -offset $offset
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
