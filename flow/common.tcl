@@ -112,6 +112,11 @@ proc save_stage {stage} {
 }
 
 # PORT BUFFERS
+proc bterm_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Timing repair may take an input port's buffer off again (trst_n at the top, scan_en in the
 # partition). Each input port that is not a clock and now meets logic directly gets a buffer
 # back beside its pin, kept from later repairs. A port that drives only buffers is left as it is.
@@ -154,4 +159,47 @@ proc restore_port_buffers {} {
     incr restored
   }
   puts "port buffers: $restored restored"
+}
+
+# The placer pulls an output's port buffer towards the register that feeds it, so the buffer
+# then drives the whole wire to the pin and the next level sees a slow edge (331 ps against 320 ps
+# at SS on a partition output of the second whole run of the top). Each output's buffer is moved
+# beside its pin and kept there, and repair buffers the wire that now runs up to it.
+proc pin_output_buffers {{reach_um 5.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [bterm_centre $bterm] x y
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x - $x) + abs($inst_y - $y) <= $reach} {
+      continue
+    }
+    set core [$block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
+    set_dont_touch [get_cells [$inst getName]]
+    incr moved
+  }
+  puts "port buffers: $moved output buffers moved beside their pins"
 }

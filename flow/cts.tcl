@@ -82,9 +82,10 @@ proc net_driver_point {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Each memory gets a buffer on the net that feeds its nearest register leaf, so that it is
-# clocked with that leaf. Hung on the leaf itself, the 50 fF of a register file's two clock pins
-# slowed the leaf to 95 ps of slew at TT and put its registers 40 ps behind the others.
+# Each memory clock pin gets a buffer on the net that feeds the memory's nearest register leaf,
+# so that it is clocked with that leaf. Hung on the leaf itself, the 50 fF of a register file's
+# two clock pins slowed the leaf to 95 ps of slew at TT and put its registers 40 ps behind the
+# others. One buffer for both pins still gave 64 ps at SS, over the 60 ps clock-pin limit.
 set memory_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 dict for {memory pins} $memory_pins {
@@ -112,7 +113,7 @@ dict for {memory pins} $memory_pins {
     set best $net
   }
 
-  # The buffer starts just outside the halo on the pin's side, and legalizing finds its row.
+  # The buffers start just outside the halo on the pins' side, and legalizing finds their rows.
   set outline [[$block findInst $memory] getBBox]
   set clearance [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
   if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
@@ -120,20 +121,20 @@ dict for {memory pins} $memory_pins {
   } else {
     set x [expr {[$outline xMax] + $clearance}]
   }
-  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
-  set branch [odb::dbNet_create $block clknet_memory_$count]
-  $branch setSigType CLOCK
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $branch
   foreach item $pins {
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
+    set branch [odb::dbNet_create $block clknet_memory_$count]
+    $branch setSigType CLOCK
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $branch
     [lindex $item 0] connect $branch
+    incr count
   }
-  incr count
 }
 global_connect
-puts "clock tree: $count memories on buffers of their own"
+puts "clock tree: $count memory clock pins on buffers of their own"
 
 # TIMING BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
@@ -141,6 +142,65 @@ puts "clock tree: $count memories on buffers of their own"
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# CLOCK SLEW
+# The tree builder sizes its buffers by delay, and a buffer that drives a dozen clock gates
+# across 40 um reached 61 ps at SS on the routed partition, over the 60 ps clock-pin limit. A
+# tree buffer whose slowest pin is over the target here, ahead of routing, is sized up.
+set slew_target_ps 48.0
+set buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $slew_target_ps} {
+      continue
+    }
+    # A clock port drives the root buffer wherever the builder put it, and at the partition that
+    # wire gave 59 ps at SS at the root buffer. A strong buffer beside the pin takes it over.
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq "INPUT"} {
+        lassign [bterm_centre [lindex $bterms 0]] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_port]
+        set_dont_touch $buffer
+        puts "clock slew: [$net getName] buffered beside its pin by [get_full_name $buffer]"
+        incr resized
+      }
+      continue
+    }
+    set size [lsearch -exact $buffer_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
+      continue
+    }
+    replace_cell [$driver getName] [lindex $buffer_sizes [expr {$size + 1}]]
+    incr resized
+  }
+  puts "clock slew: round $round sized up $resized tree buffers"
+  if {$resized == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -19,6 +19,7 @@ for {set index $::env(SCAN_FIRST)} {$index < $::env(SCAN_FIRST) + $::env(SCAN_CO
 }
 stitch_scan_chains $chains $::env(SCAN_END_LOCKUP)
 global_connect
+pin_output_buffers
 
 # REPAIR
 estimate_parasitics -placement

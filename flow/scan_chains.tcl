@@ -35,11 +35,6 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc bterm_centre {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # CLOCK SOURCE
 # A register's clock is traced back through gates, buffers and inverters to its port, so that
 # the chains know each register's domain and edge.
