@@ -48,7 +48,7 @@ synth: $(PART_DIR)/synth.v $(TOP_DIR)/synth.v
 place: $(PART_DIR)/place.odb $(TOP_DIR)/place.odb
 route: $(PART_DIR)/final.gds $(TOP_DIR)/final.gds
 views: $(PART_LEF) $(foreach corner,$(VIEW_CORNERS),$(call part_lib,$(corner)))
-pictures: $(PART_DIR)/layout.png $(TOP_DIR)/layout.png
+pictures: doc/layout_$(PARTITION).png doc/layout_$(TOP).png
 reports: $(PART_DIR)/final.chains $(TOP_DIR)/final.chains $(PART_DIR)/final.clocks \
   $(TOP_DIR)/final.clocks
 
@@ -196,9 +196,13 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_DIR)/final.gds flow/def2gds.py
 	@$(call run_gds,$(TOP_DIR)/final.def,$(TOP_GDS_LEFS),$@,$(PART_DIR)/final.gds,$(LOGS)/$(TOP).gds.log)
 
 # PICTURES AND REPORTS
-%/layout.png: %/final.gds flow/picture.py
-	@echo "picture: $(notdir $*)"
-	@$(KLAYOUT) -zz -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -r flow/picture.py
+# Each picture outlines the partitions, the memories and the level's top supply straps.
+picture_straps_$(PARTITION) := 60/0
+picture_straps_$(TOP) := 80/0 90/0
+doc/layout_%.png: $(FLOW)/%/final.gds flow/picture.py
+	@echo "picture: $*"
+	@$(KLAYOUT) -zz -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd blocks=$(PARTITION) \
+	  -rd macros="$(MACROS)" -rd macro_lefs="$(MACRO_LEFS)" -rd straps="$(picture_straps_$*)" -r flow/picture.py
 
 $(PART_DIR)/final.chains: $(PART_DIR)/final.odb flow/report_chains.tcl flow/scan_chains.tcl
 	@$(part_env) STAGE=final $(call run_pnr,flow/report_chains.tcl,$(LOGS)/$(PARTITION).chains.log)
@@ -219,9 +223,10 @@ $(TOP_DIR)/final.clocks: $(TOP_DIR)/final.odb $(PART_DIR)/final.clocks flow/repo
 	@cat $@
 
 # BUMPS
-# The top's bumps as sign-off's power sources, read from its grid. power-sources writes them
-# into the top's sign-off configuration.
-.PHONY: bumps power-sources
+# The top's bumps, and the places where the top's M7 straps land on each partition, as sign-off's
+# power sources of the two levels, read from the top's grid. power-sources and partition-sources
+# write them into the sign-off configurations.
+.PHONY: bumps power-sources partition-sources
 bumps: $(TOP_DIR)/bumps.toml
 	@cat $<
 $(TOP_DIR)/bumps.toml: $(TOP_DIR)/final.odb flow/bumps.py
@@ -229,6 +234,9 @@ $(TOP_DIR)/bumps.toml: $(TOP_DIR)/final.odb flow/bumps.py
 power-sources: $(TOP_DIR)/bumps.toml
 	@python3 flow/bumps.py $(TOP_DIR)/final.def --update signoff/$(TOP).toml > /dev/null
 	@echo "bumps: [power] sources of signoff/$(TOP).toml written from $(TOP_DIR)/final.def"
+partition-sources: $(TOP_DIR)/final.odb $(PART_LEF) flow/landings.py
+	@python3 flow/landings.py $(TOP_DIR)/final.def --lef $(PART_LEF) --update signoff/$(PARTITION).toml
+	@echo "landings: [power] sources of signoff/$(PARTITION).toml written from $(TOP_DIR)/final.def"
 
 # CI
 # The flow runs at full size through detailed routing, then each level is held to its checks.
@@ -414,7 +422,90 @@ $(FLAT_DIR)/%.figures: $(FLAT_INPUTS)/inputs.sha256 scripts/flat_timing.tcl FORC
 	  $(call run_timing,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log) \
 	  || { grep -E 'ERROR|Error' $(FLAT_DIR)/$*.log | tail -n 10 || true; }
 	@test -f $@ && grep -q '^end$$' $@ || { echo "flat timing: $* did not run to its end"; tail -n 20 $(FLAT_DIR)/$*.log; exit 1; }
-	@grep -E '^(setup|hold)_(worst_slack|tns|crossing_worst_slack)_ps|^verdict|^seconds' $@ | paste -sd' ' | sed 's/^/  $*: /'
+	@grep -E '^(setup|hold)_(worst_slack|tns|crossing_worst_slack)_ps|^output_slew_worst_ps|^verdict|^seconds' $@ \
+	  | paste -sd' ' | sed 's/^/  $*: /'
+
+# A partition output drives a long top wire through a small buffer and slews 303 ps at SS, under
+# the library's 320 ps but above 90% of it, and the run must fail on it.
+FLAT_CASE := tests/cases/flat_slow
+.PHONY: flat-timing-case
+flat-timing-case:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/case-ss.figures
+	@MODE=case CORNER=ss FLAT_INPUTS=$(dir $(FLAT_CASE)) FLAT_DIR=$(FLAT_DIR) TOP=$(notdir $(FLAT_CASE))_top \
+	  PARTITION=$(notdir $(FLAT_CASE))_part PARTITION_COPIES=u_part0 PENDING=signoff/pending \
+	  MODE_SDC=$(FLAT_CASE)_top.sdc $(call run_timing,scripts/flat_timing.tcl,$(FLAT_DIR)/case-ss.log) || true
+	@test -f $(FLAT_DIR)/case-ss.figures && grep -q '^end$$' $(FLAT_DIR)/case-ss.figures \
+	  || { echo "flat timing: the case did not run to its end"; exit 1; }
+	@grep -E '^output_slew_worst_ps|^verdict' $(FLAT_DIR)/case-ss.figures | paste -sd' ' | sed 's/^/flat timing: case-ss: /'
+	@! grep -q '^verdict [a-z]* fail' $(FLAT_DIR)/case-ss.figures
+
+# CLOCK SLEW
+# Every pin of each level's clock network, from the clock ports through buffers, gates and muxes
+# to the register, latch, memory and partition clock pins, is read in each mode and corner on the
+# final netlist and parasitics, against the limit that the mode's SDC sets on clock paths. A run
+# fails on a pin over its limit, on an SDC with no clock-path limit, and on a network with no
+# pins. At most four sessions run at once. The inputs are copied first, as for flat timing.
+CLOCK_SLEW_DIR := build/clock_slew
+CLOCK_SLEW_INPUTS := $(CLOCK_SLEW_DIR)/inputs
+CLOCK_SLEW_JOBS ?= 4
+CLOCK_SLEW_CASE := tests/cases/clock_slew_weak_buffer
+modes_$(PARTITION) := func shift capture mbist
+modes_$(TOP) := $(FLAT_MODES)
+clock_slew_runs := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(modes_$(level)),$(foreach \
+  corner,$(VIEW_CORNERS),$(level)-$(mode)-$(corner))))
+
+.PHONY: clock-slew clock-slew-runs clock-slew-case
+# The shell function that gives a figures file's pins, worst pin and verdict on one line.
+clock_slew_line = clock_slew_line() { awk 'BEGIN { worst = "no worst pin" } $$1 == "clock_pins" { pins = $$2 } \
+  $$1 == "worst_ps" && NF >= 5 { worst = sprintf("worst %s ps against %s at %s", $$2, $$3, $$5) } \
+  $$1 == "verdict" { sub(/^verdict /, ""); verdict = $$0 } \
+  END { printf "%s clock pins, %s, %s\n", pins, worst, verdict }' "$$1"; }
+clock-slew:
+	@$(MAKE) --no-print-directory -k -j $(CLOCK_SLEW_JOBS) clock-slew-runs || true
+	@$(clock_slew_line); status=0; for run in $(clock_slew_runs); do \
+	  figures=$(CLOCK_SLEW_DIR)/$$run.figures; \
+	  if ! grep -qs '^end$$' $$figures; then echo "clock slew: $$run did not run to its end"; status=1; continue; fi; \
+	  echo "clock slew: $$run, $$(clock_slew_line $$figures)"; \
+	  grep -q '^verdict pass' $$figures || status=1; \
+	done; exit $$status
+clock-slew-runs: $(foreach run,$(clock_slew_runs),$(CLOCK_SLEW_DIR)/$(run).figures)
+
+$(CLOCK_SLEW_INPUTS)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@for level in $(PARTITION) $(TOP); do for file in final.v final.spef; do \
+	  test -s $(FLOW)/$$level/$$file || { echo "clock slew: $(FLOW)/$$level/$$file is missing"; exit 1; }; \
+	  cp $(FLOW)/$$level/$$file $(@D)/$$level.$${file#final.}; done; done
+	@for corner in $(VIEW_CORNERS); do cp $(call part_lib,$$corner) $(@D)/$(PARTITION)_$$corner.lib; done
+	@sha256sum $(@D)/*.v $(@D)/*.spef $(@D)/*.lib > $@
+
+# The figures file ends in "end" only when the session ran through; it is kept on a fail.
+.PRECIOUS: $(CLOCK_SLEW_DIR)/%.figures
+run_word = $(word $(1),$(subst -, ,$(2)))
+$(CLOCK_SLEW_DIR)/%.figures: $(CLOCK_SLEW_INPUTS)/inputs.sha256 scripts/clock_slew.tcl FORCE
+	@rm -f $@
+	@DESIGN=$(call run_word,1,$*) MODE=$(call run_word,2,$*) CORNER=$(call run_word,3,$*) FIGURES=$@ \
+	  MODE_SDC=constraints/$(call run_word,1,$*)_$(call run_word,2,$*).sdc \
+	  NETLIST=$(CLOCK_SLEW_INPUTS)/$(call run_word,1,$*).v SPEF=$(CLOCK_SLEW_INPUTS)/$(call run_word,1,$*).spef \
+	  BLOCK_LIBS="$(if $(filter $(TOP),$(call run_word,1,$*)),$(CLOCK_SLEW_INPUTS)/$(PARTITION)_$(call run_word,3,$*).lib)" \
+	  $(call run_timing,scripts/clock_slew.tcl,$(CLOCK_SLEW_DIR)/$*.log) \
+	  || { grep -E 'ERROR|Error' $(CLOCK_SLEW_DIR)/$*.log | tail -n 10 || true; }
+	@test -f $@ && grep -q '^end$$' $@ || { echo "clock slew: $* did not run to its end"; exit 1; }
+
+# A weak buffer drives a clock to many flops with no parasitics, and the run must fail on it.
+# Under tests/cases/clock_slew_virtual_clock.sdc, given as CLOCK_SLEW_CASE_SDC, no clock reaches
+# a pin, and the run must fail on that too.
+CLOCK_SLEW_CASE_SDC ?= $(CLOCK_SLEW_CASE).sdc
+clock-slew-case:
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@rm -f $(CLOCK_SLEW_DIR)/case.figures
+	@DESIGN=$(notdir $(CLOCK_SLEW_CASE)) MODE=case CORNER=ss FIGURES=$(CLOCK_SLEW_DIR)/case.figures \
+	  MODE_SDC=$(CLOCK_SLEW_CASE_SDC) NETLIST=$(CLOCK_SLEW_CASE).v \
+	  $(call run_timing,scripts/clock_slew.tcl,$(CLOCK_SLEW_DIR)/case.log) || true
+	@test -f $(CLOCK_SLEW_DIR)/case.figures && grep -q '^end$$' $(CLOCK_SLEW_DIR)/case.figures \
+	  || { echo "clock slew: the case did not run to its end"; exit 1; }
+	@$(clock_slew_line); echo "clock slew: $(notdir $(CLOCK_SLEW_CASE_SDC)), $$(clock_slew_line $(CLOCK_SLEW_DIR)/case.figures)"
+	@grep -q '^verdict pass' $(CLOCK_SLEW_DIR)/case.figures
 
 # IR SHARE
 # Each level's static drop from its sign-off run, held to its share and to the chip's budget.
@@ -486,16 +577,29 @@ $(SCAN_DIR)/broken.pass: $(SCAN_CASE).v $(SCAN_CASE).chains $(SCAN_CELLS) $(SCAN
 # SIGN-OFF
 # Every level from the sources to GDS, the sign-off command on the partition and then the top,
 # and the project's own checks. A check that fails is reported at the end, after all have run.
+# The top's run counts each partition at the power of the partition's own run on the same GDS,
+# so signoff-top alone needs a partition run of the current layout.
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff signoff-partition signoff-top
-signoff-partition: route views
+signoff-partition: route views partition-sources
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(PARTITION)
-signoff-top: signoff-partition
+signoff-top: route views power-sources
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+
+# The top's DRC leaves the partitions' memories empty, so the partitions' vias onto their M4
+# supply rails read as short M4 pads there (M4.W.3). Each such marker of the top's last run must
+# lie on a memory supply pin inside a partition.
+.PHONY: drc-nested
+drc-nested:
+	@python3 scripts/drc_nested.py build/signoff/$(TOP)/drc/violations.txt --top-def $(TOP_DIR)/final.def \
+	  --partition-def $(PART_DIR)/final.def --rule M4.W.3 \
+	  $(foreach macro,fakeregfile_128x64 fakeram_256x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 signoff: route views pictures reports
 	@status=0; \
-	for target in signoff-partition signoff-top reset-check equiv check-floorplan flat-timing scan-shift ir-share; do \
+	for target in signoff-partition signoff-top drc-nested reset-check equiv check-floorplan flat-timing clock-slew scan-shift \
+	  ir-share; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	exit $$status
+include flow/handoff.mk

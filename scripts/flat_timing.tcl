@@ -161,6 +161,9 @@ proc pin_slew {pin} {
 
 # {index values} of the view's rising clock-tree table of the given type.
 proc view_table {lib_file type} {
+  if {![file exists $lib_file]} {
+    return {}
+  }
   set file [open $lib_file]
   set text [read $file]
   close $file
@@ -258,6 +261,52 @@ if {[llength [get_clocks -quiet $clock]] == 0} {
 }
 close $latency
 
+# PARTITION OUTPUT SLEW
+# At SS every net that a copy's output drives is read at its driver inside the copy and at each
+# load, against 90% of the limit that the timer applies at the pin: the library's max_transition,
+# or the SDC's where that is tighter.
+set slew_share 0.9
+set output_rows {}
+set output_nets 0
+if {$corner eq "ss"} {
+  foreach copy $copies {
+    foreach pin [get_pins -quiet $copy/* -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      incr output_nets
+      with_output_to_variable text {
+        report_check_types -max_slew -net $net -max_count 100000 -no_line_splits -digits 2
+      }
+      foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((MET|VIOLATED)\)$} $line -> name limit slew]} {
+          lappend output_rows [list [expr {$slew / $limit}] $slew $limit $name [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  set output_rows [lsort -real -decreasing -index 0 $output_rows]
+  set output_over 0
+  foreach row $output_rows {
+    if {[lindex $row 0] > $slew_share} {
+      incr output_over
+    }
+  }
+  puts $figures "output_slew_nets $output_nets"
+  puts $figures "output_slew_pins [llength $output_rows]"
+  puts $figures "output_slew_over_share $output_over"
+  if {[llength $output_rows] > 0} {
+    lassign [lindex $output_rows 0] share slew limit
+    puts $figures [format "output_slew_worst_ps %.1f of %.1f" $slew $limit]
+  }
+  foreach row [lrange $output_rows 0 4] {
+    lassign $row share slew limit name output
+    puts $figures [format "output_slew_pin %.1f ps of %.1f (%.1f%%) at %s on %s" $slew $limit \
+      [expr {100 * $share}] $name $output]
+  }
+}
+
 # VERDICT
 # A negative judged slack passes only while signoff/pending lists flat-MODE-CORNER-SIDE.
 set listed {}
@@ -274,6 +323,18 @@ set status 0
 if {[llength $unannotated_loaded] > 0} {
   puts $figures "verdict parasitics fail, [llength $unannotated_loaded] loaded drivers without parasitics"
   set status 1
+}
+if {$corner eq "ss"} {
+  if {[llength $output_rows] == 0} {
+    puts $figures "verdict slew fail, no partition output net found"
+    set status 1
+  } elseif {$output_over > 0} {
+    set share [expr {round(100 * $slew_share)}]
+    puts $figures "verdict slew fail, $output_over pins on partition outputs' nets above $share% of their limit"
+    set status 1
+  } else {
+    puts $figures "verdict slew pass"
+  }
 }
 foreach side [dict get $judged $corner] {
   set delay [expr {$side eq "setup" ? "max" : "min"}]

@@ -9,9 +9,11 @@ from pathlib import Path
 # BUDGET
 # A partition's drop adds to the top's drop where the partition sits. Static drop grows with the
 # current, so at 1.25 times the workload's power each drop is 1.25 times as large. The shares
-# (0.4% and 2.0%) add up to the total, and 3% is 1.25 times 2.4%, so the sums fail only where a
+# (0.6% and 1.5%) and the reserve of 0.3%, held for the partition's current crowding under the
+# top's landings, add up to the total, and 3% is 1.25 times 2.4%, so the sums fail only where a
 # share does; they are still checked, as the budget states them.
 TOTAL_PCT = 2.4
+RESERVE_PCT = 0.3
 PEAK_PCT = 3.0
 PEAK_POWER = 1.25
 GROUND_NETS = {"VSS", "GND", "VSSA", "GNDA"}
@@ -128,13 +130,13 @@ def main():
         print(f"{name} share: {drops[name]:.3f}% against {shares[name]:.2f}%: {verdict}")
         if verdict == "over":
             failed.append(f"{name} {drops[name]:.3f}% over its {shares[name]:.2f}%")
-    total = drops["partition"] + drops["top"]
+    total = drops["partition"] + drops["top"] + RESERVE_PCT
     peak = PEAK_POWER * total
     for label, value, limit in (("workload", total, TOTAL_PCT), (f"{PEAK_POWER:g} times", peak, PEAK_PCT)):
         verdict = "ok" if value <= limit else "over"
-        print(f"partition plus top at {label}: {value:.3f}% against {limit:.1f}%: {verdict}")
+        print(f"partition plus top plus reserve at {label}: {value:.3f}% against {limit:.1f}%: {verdict}")
         if verdict == "over":
-            failed.append(f"partition plus top {value:.3f}% at {label}, over {limit:.1f}%")
+            failed.append(f"partition plus top plus reserve {value:.3f}% at {label}, over {limit:.1f}%")
     if failed:
         print("FAIL ir share: " + "; ".join(failed))
         return 1

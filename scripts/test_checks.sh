@@ -92,12 +92,27 @@ expect 1 "FAIL floorplan: no LEF gives the masters cmu_partition" python3 script
 # IR SHARE
 ir=$cases/ir_share
 expect 0 "PASS ir share" python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within
-expect 1 "FAIL ir share: partition 0.550% over its 0.40%" \
+expect 1 "FAIL ir share: partition 0.650% over its 0.60%" \
   python3 scripts/ir_share.py --partition $ir/partition_over --top $ir/top_within
 expect 1 "FAIL ir share: $ir/malformed/report.json ir_drop_pct is not a number" \
   python3 scripts/ir_share.py --partition $ir/malformed --top $ir/top_within
 expect 1 "FAIL ir share: top: no sign-off report" \
   python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/absent
+
+# CLOCK SLEW
+expect 2 "fail, 65 clock pins over their limit" make -s --no-print-directory clock-slew-case
+expect 2 "fail, no clock pin found" make -s --no-print-directory clock-slew-case \
+  CLOCK_SLEW_CASE_SDC=$cases/clock_slew_virtual_clock.sdc
+
+# PARTITION OUTPUT SLEW IN FLAT TIMING
+expect 2 "verdict slew fail, 2 pins on partition outputs' nets above 90% of their limit" \
+  make -s --no-print-directory flat-timing-case
+
+expect 2 "FAIL lef          views_case: 4 pins against 5 in the database, missing y" make -s --no-print-directory check-views-case VIEWS_CASE=$cases/views_pin_removed VIEWS_KINDS=lef
+expect 2 "FAIL lib ss       views_case: cells views_block, wanted views_case alone" make -s --no-print-directory check-views-case VIEWS_CASE=$cases/views_cell_name VIEWS_KINDS=lib
+expect 2 "FAIL gds          views_case: bounding box (0.000, 0.000) to (12.000, 8.640) um against the die's (0.000, 0.000) to (10.080, 8.640) um" make -s --no-print-directory check-views-case VIEWS_CASE=$cases/views_outline VIEWS_KINDS=gds
+expect 2 "FAIL lef          views_case: $cases/views_outline/views_case.lef is missing" make -s --no-print-directory check-views-case VIEWS_CASE=$cases/views_outline VIEWS_KINDS=lef
+expect 2 "FAIL lib ss       views_case: the router did not run" make -s --no-print-directory check-views-case PNR_TOOL=$cases/views_absent_router VIEWS_KINDS=lib
 
 if [ "$errors" -ne 0 ]; then
   echo "$errors cases did not end as expected"

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+PARTITION_CHAINS = 16
+TOP_CHAINS = 8
+COPIES = ["u_part0", "u_part1", "u_part2", "u_part3"]
+
+
+class Unusable(Exception):
+    pass
+
+
+# TRACES
+# A trace holds the chains of one level as the router walked them, and at the top the partition
+# scan pins that each top scan port reaches.
+def read_trace(path):
+    try:
+        lines = [line.split() for line in Path(path).read_text().splitlines() if line.strip()]
+    except OSError as error:
+        raise Unusable(f"cannot read {path} ({error.strerror})")
+    if not lines or lines[-1] != ["end"]:
+        raise Unusable(f"{path} does not end in 'end'")
+    faults = [" ".join(words[1:]) for words in lines if words[0] == "fault"]
+    if faults:
+        raise Unusable(f"{path}: {faults[0]}")
+    report = Path(path).with_suffix(".chains")
+    match = re.search(r"^faults (\d+)$", report.read_text(), re.M) if report.exists() else None
+    if not match or match.group(1) != "0":
+        raise Unusable(f"{report} does not state 'faults 0'")
+
+    trace = {"design": lines[0][1], "chains": {}, "inputs": {}, "outputs": {}}
+    flops = defaultdict(list)
+    lockups = defaultdict(list)
+    for words in lines:
+        kind = words[0]
+        if kind == "flop":
+            flops[int(words[1])].append((words[3], words[4]))
+        elif kind == "lockup":
+            lockups[int(words[1])].append(int(words[2]))
+        elif kind == "chain":
+            trace["chains"][int(words[1])] = {"scan_in": words[2], "scan_out": words[3]}
+        elif kind == "block_in":
+            if words[4] != "0":
+                raise Unusable(f"{words[1]} reaches {words[2]}/{words[3]} inverted")
+            trace["inputs"][(words[2], words[3])] = words[1]
+        elif kind == "block_out":
+            if words[4] != "0":
+                raise Unusable(f"{words[1]}/{words[2]} reaches {words[3]} inverted")
+            trace["outputs"][(words[1], words[2])] = words[3]
+    for index, chain in trace["chains"].items():
+        chain["flops"] = flops[index]
+        chain["lockups"] = lockups[index]
+    return trace
+
+
+def port_bit(name):
+    match = re.match(r"^scan_(?:in|out)\[(\d+)\]$", name)
+    if not match:
+        raise Unusable(f"{name} is not a scan port bit")
+    return int(match.group(1))
+
+
+# TABLE CELLS
+# Runs of flops of one clock and edge, in order along the chain, with their lengths.
+def domain_runs(flops):
+    runs = []
+    for domain, edge in flops:
+        label = f"``{domain}``" + (" falling" if edge == "fall" else "")
+        if runs and runs[-1][0] == label:
+            runs[-1][1] += 1
+        else:
+            runs.append([label, 1])
+    return ", ".join(f"{label} ({count})" for label, count in runs)
+
+
+def lockup_places(chain):
+    length = len(chain["flops"])
+    places = [str(after) for after in chain["lockups"] if after < length]
+    if length in chain["lockups"]:
+        places.append("end")
+    return ", ".join(places) if places else "none"
+
+
+def rows(partition, top):
+    table = []
+    for index, chain in top["chains"].items():
+        table.append((port_bit(chain["scan_in"]), chain["scan_in"], chain["scan_out"], top["design"], "top",
+                      chain))
+    for (copy, pin), scan_in in top["inputs"].items():
+        local = port_bit(pin)
+        if local not in partition["chains"]:
+            raise Unusable(f"{scan_in} reaches {copy}/{pin}, which starts no chain of {partition['design']}")
+        chain = partition["chains"][local]
+        out_pin = chain["scan_out"]
+        if (copy, out_pin) not in top["outputs"]:
+            raise Unusable(f"{copy}/{out_pin} reaches no scan output port")
+        table.append((port_bit(scan_in), scan_in, top["outputs"][(copy, out_pin)], partition["design"],
+                      f"{copy}, chain {local}", chain))
+    table.sort(key=lambda row: row[0])
+
+    numbers = [row[0] for row in table]
+    wanted = PARTITION_CHAINS * len(COPIES) + TOP_CHAINS
+    if len(table) != wanted or len(set(numbers)) != wanted:
+        raise Unusable(f"{len(table)} chains from {len(set(numbers))} scan inputs, wanted {wanted}")
+    outputs = [row[2] for row in table]
+    if len(set(outputs)) != wanted:
+        raise Unusable(f"{len(set(outputs))} distinct scan outputs for {wanted} chains")
+    return table
+
+
+# DOCUMENT
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()[:12]
+
+
+def document(table, partition, top, databases):
+    lengths = defaultdict(list)
+    for row in table:
+        lengths[row[3]].append(len(row[5]["flops"]))
+    part_lengths = lengths[partition["design"]]
+    top_lengths = lengths[top["design"]]
+    sources = ", ".join(f"``{path}`` (SHA-256 {digest(path)}...)" for path in databases)
+
+    lines = [
+        ".. Generated by scripts/chain_table.py with 'make chain-table' from the routed databases.",
+        "   Edit the script, not this file.",
+        "",
+        "Scan chains",
+        "===========",
+        "",
+        f"Genil-CMU has {len(table)} scan chains, each from a ``scan_in`` bit to a ``scan_out`` bit of the "
+        f"top. Each of the four partition copies holds {PARTITION_CHAINS} chains of "
+        f"{min(part_lengths)} to {max(part_lengths)} flops, and the top holds {TOP_CHAINS} chains of "
+        f"{min(top_lengths)} to {max(top_lengths)} flops. The partition's chains reach the top's scan "
+        "ports through buffers only, so a copy's chain has the same flops as the partition's own.",
+        "",
+        "We list the clock domains in the order in which the chain passes them from ``scan_in``, with "
+        "the count of flops in each run. A lockup latch is given by the count of flops ahead of it, and "
+        "\"end\" is the latch between the last flop and ``scan_out``. The chains were traced on "
+        f"{sources}.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - chain",
+        "     - scan input",
+        "     - scan output",
+        "     - level",
+        "     - instance",
+        "     - flops",
+        "     - clock domains in order (flops)",
+        "     - lockup latches after flop",
+    ]
+    for number, scan_in, scan_out, level, instance, chain in table:
+        lines += [
+            f"   * - {number}",
+            f"     - ``{scan_in}``",
+            f"     - ``{scan_out}``",
+            f"     - ``{level}``",
+            f"     - {instance}",
+            f"     - {len(chain['flops'])}",
+            f"     - {domain_runs(chain['flops'])}",
+            f"     - {lockup_places(chain)}",
+        ]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the scan chain table from the traces of both levels.")
+    parser.add_argument("--partition", required=True, help="trace of the partition")
+    parser.add_argument("--top", required=True, help="trace of the top")
+    parser.add_argument("--database", action="append", default=[], help="routed database that was traced")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        partition = read_trace(args.partition)
+        top = read_trace(args.top)
+        if len(partition["chains"]) != PARTITION_CHAINS or len(top["chains"]) != TOP_CHAINS:
+            raise Unusable(f"{len(partition['chains'])} partition and {len(top['chains'])} top chains, "
+                           f"wanted {PARTITION_CHAINS} and {TOP_CHAINS}")
+        text = document(rows(partition, top), partition, top, args.database)
+    except Unusable as error:
+        print(f"chain table: FAIL {error}")
+        return 1
+    Path(args.out).write_text(text)
+    print(f"chain table: {args.out} written, {text.count('   * - ') - 1} chains")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
