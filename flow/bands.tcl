@@ -38,3 +38,10 @@ proc block_bands {x_low y_low x_high height} {
       [expr {round($x_high * $dbu)}] [expr {round(($y_low + $high) * $dbu)}]
   }
 }
+
+# SUPPLY LANDINGS
+# The top's M7 straps land on the partition's M6 supply pins every 5.4 um a rail, the two rails
+# 2.7 um apart. In the partition's own coordinates VSS lands at 0.216 um plus multiples of 5.4 um
+# and VDD 2.7 um further on, on the upright and on the mirrored copies alike.
+set landing_pitch 5.4
+set landing_phase [dict create VSS 0.216 VDD 2.916]

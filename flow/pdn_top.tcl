@@ -16,15 +16,23 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M7 straps of the two rails alternate every 5.4 um, and each rail's set is symmetric about
-# the die's vertical centre line. The partitions stand symmetrically too, so the M7 straps land
-# on the same places of a mirrored copy as of an upright one, and the partition's own drop
-# analysis, fed at those places, holds for every copy.
+# The M7 straps of the two rails alternate every 2.7 um, at the places that the partitions'
+# abstracts expect (flow/bands.tcl). The partitions stand symmetrically about the die's vertical
+# centre line, and each rail's set of straps must too, so that a mirrored copy sees the same
+# landings as an upright one. That holds when the die's width less twice the partition's
+# offset is twice a phase, modulo the pitch.
 set m7_width 0.544
-set m7_pitch 5.4
-set m7_centre [expr {fmod($die_width / 2, $m7_pitch / 2)}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset $m7_centre
+set part_box [[[ord::get_db_block] findInst [lindex $partitions 0]] getBBox]
+set part_x [expr {double([$part_box xMin]) / $dbu}]
+foreach net {VSS VDD} {
+  set phase [dict get $landing_phase $net]
+  set mirror_error [expr {fmod($die_width - 2 * $part_x - 2 * $phase + 1000 * $landing_pitch, $landing_pitch)}]
+  if {min($mirror_error, $landing_pitch - $mirror_error) > 0.001} {
+    error "power grid: $net M7 straps would land differently on mirrored partitions ($mirror_error um)"
+  }
+  add_pdn_stripe -grid core -layer M7 -nets $net -width $m7_width -pitch $landing_pitch \
+    -offset [expr {fmod($part_x + $phase, $landing_pitch)}]
+}
 
 # M8 and M9 carry power alone, as a mesh of 2 um straps with the two rails alternating at the
 # wide-metal spacing of 1 um. The pattern is centred on the die, so that each rail's bumps,

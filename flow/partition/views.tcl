@@ -95,6 +95,61 @@ if {$view eq "lef"} {
       odb::dbSWire_destroy $swire
     }
   }
+  # SUPPLY PIN PIECES
+  # The top's drop analysis draws a block's current at the centre of each pin shape. Written as
+  # one shape, a supply strap took its whole current (about 9.6 mA) at its middle, and the M6
+  # from the nearest landing to there gave 10 mV of the top's 10.9 mV. So each M6 supply pin is
+  # written as pieces of one landing pitch, each centred on a landing of its rail, and the
+  # current enters the top's grid where the top's M7 meets the strap.
+  set pitch [expr {round($landing_pitch * $dbu)}]
+  foreach net {VDD VSS} {
+    set phase [expr {round([dict get $landing_phase $net] * $dbu)}]
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach item $boxes {
+          lassign $item layer x_low y_low x_high y_high
+          # A sliver that lies inside a strap would take its own share at its own centre.
+          set inside 0
+          foreach other $boxes {
+            lassign $other other_layer other_x_low other_y_low other_x_high other_y_high
+            if {$other ne $item && $other_layer eq $layer && $other_x_low <= $x_low && $x_high <= $other_x_high
+                && $other_y_low <= $y_low && $y_high <= $other_y_high} {
+              set inside 1
+            }
+          }
+          if {$inside} {
+            continue
+          }
+          if {[$layer getName] ne "M6" || $x_high - $x_low <= $pitch} {
+            odb::dbBox_create $pin $layer $x_low $y_low $x_high $y_high
+            continue
+          }
+          # Cuts midway between landings, none closer than half a pitch to an end of the strap.
+          set cuts {}
+          set cut [expr {$phase - $pitch / 2 + (($x_low - $phase + $pitch / 2) / $pitch + 1) * $pitch}]
+          for {} {$cut < $x_high - $pitch / 2} {incr cut $pitch} {
+            if {$cut >= $x_low + $pitch / 2} {
+              lappend cuts $cut
+            }
+          }
+          set x $x_low
+          foreach cut [concat $cuts $x_high] {
+            odb::dbBox_create $pin $layer $x $y_low $cut $y_high
+            set x $cut
+          }
+        }
+        $pin setPlacementStatus $status
+      }
+    }
+  }
+
   # Shapes are kept as drawn: grown, the strips between pins would close over the pins.
   write_abstract_lef -bloat_factor 0 $stage_dir/$design.lef
   exit
