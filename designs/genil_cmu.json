@@ -87,6 +87,7 @@
       "+test=hist_readout",
       "+test=regs",
       "+test=bist",
+      "+test=bist_faults +ram_faults=2:read:5:17,13:write:100:40,25:stuck1:64:0,39:stuck0:255:63,40:stuck1:2047:38,42:stuck0:128:127,19:through:0:0,8:disturb:0:3,18:disturb:0:3,28:disturb:0:3,38:disturb:0:3",
       "+test=ring_resets",
       "+test=reset_traffic"
     ]

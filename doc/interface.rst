@@ -124,7 +124,7 @@ The credit word holds eight 2-bit fields, field c (bits 2c+1:2c) for class c. Th
 Reports
 ~~~~~~~
 
-An event whose queue was at level 1 or 2 in the cycle before its sample is applied makes its source a candidate of its port. A newer candidate replaces an older one of the same port. A partition offers one report at a time to the top. It chooses among ports with a candidate round-robin and moves its pointer past the reported port only when the top takes the report, so no port with a candidate waits for more than seven other reports of its partition.
+An event whose queue was at level 1 or 2 in the cycle before its sample is applied makes its source a candidate of its port. A newer candidate replaces an older one of the same port. A partition offers one report at a time to the top. It chooses among ports with a candidate round-robin and moves its pointer past the reported port only when the top takes the report, so no port with a candidate waits for more than seven other reports of its partition. After a core reset or a BIST run the pointer is at local port 0, so of ports that become candidates in the same cycle the lowest-numbered is reported first.
 
 .. list-table:: Report (``sum_rpt_data``, 25 bits)
    :header-rows: 1
@@ -477,7 +477,7 @@ Thresholds, weights and rates of queue index q are shared by the eight ports of 
 Readout
 ~~~~~~~
 
-A histogram or log read uses its memory's read port in a cycle that the function does not need. For a histogram that is a cycle with no event on the port, or one whose event is forwarded from an update in flight. A read that finds no such cycle within 64 cycles answers RETRY. Under traffic that never idles and never repeats a bin within three cycles a histogram read keeps answering RETRY. A read returns the word as it was in some cycle between the request and the answer, so updates still in the pipeline may be missing. A read of a log record that the bank has not yet been written with since it was emptied returns 0. A read of the source table uses a free read slot in the same way and answers RETRY during initialization.
+A histogram or log read uses its memory's read port in a cycle that the function does not need. For a histogram that is a cycle with no event on the port, or one whose event is forwarded from an update in flight. A read that finds no such cycle within 64 cycles answers RETRY. Under traffic that never idles and never repeats a bin within three cycles a histogram read keeps answering RETRY. A read returns the word as it was in some cycle between the request and the answer, so updates still in the pipeline may be missing. A read of a log record that the bank has not yet been written with since it was emptied returns 0. A log bank is read once for each granted log read and is not read while no log read is pending. A read of the source table uses a free read slot in the same way and answers RETRY during initialization.
 
 Writes to configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,12 +555,14 @@ The TAP has a 4-bit instruction register (capture value 0101) and these instruct
      - ``BYPASS``
      - 1 bit
 
-``trst_n`` and Test-Logic-Reset clear the start level. A rising start level, seen in ``clk_core``, starts March C- on all 43 macros at once. The level that the core sees when its reset ends is taken as already seen, so no reset alone starts BIST. While BIST runs, every functional unit is held as in reset except the configuration registers: events are not counted, credit words are 0, no report is taken, ``thr_valid`` is low and register accesses answer ERROR. At the end, done is set, the fail flags are held, the histograms and log banks are empty, the throttle queue is empty and the source table is initialized again. A run takes at most 24,000 core cycles, set by the 2,048-word macros, and the table initialization follows it. Done and the fail flags are cleared when the start level falls or the core is reset. Macro m is, in order: for partition p, m = 10p + l for the histogram of local port l and m = 10p + 8 + b for log bank b; then m = 40 and 41 for source-table banks 0 and 1 (even and odd source IDs) and m = 42 for the throttle queue.
+``trst_n`` and Test-Logic-Reset clear the start level. A rising start level, seen in ``clk_core``, starts March C- on all 43 macros at once. The level that the core sees when its reset ends is taken as already seen, so no reset alone starts BIST. While BIST runs, every functional unit is held as in reset except the configuration registers: events are not counted, credit words are 0, no report is taken, ``thr_valid`` is low and register accesses answer ERROR. At the end, done is set, the fail flags are held, the histograms and log banks are empty, the throttle queue is empty and the source table is initialized again. A run takes at most 24,000 core cycles, set by the 2,048-word macros, and the table initialization follows it. Done and the fail flags are cleared when the start level falls or the core is reset.
+
+Each engine runs March C- in six elements, one operation per core cycle: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0, where up runs from address 0 and down from the last address. A read and the write that follows it take separate cycles, and read data is compared only for read cycles. A single-port macro whose output shows the written word during a write cycle is therefore not flagged. The engine of a histogram macro reads through the read port and writes through the write port, and a fault on either port sets that macro's one fail flag. Macro m is, in order: for partition p, m = 10p + l for the histogram of local port l and m = 10p + 8 + b for log bank b; then m = 40 and 41 for source-table banks 0 and 1 (even and odd source IDs) and m = 42 for the throttle queue.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through its own synchronizer. All three clocks must run while a reset is asserted. No port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously and released through its own synchronizer, except that ``trst_n`` clears and releases the TAP controller, its instruction register and the BIST start level directly, as IEEE 1149.1 has it (TMS is held high while ``trst_n`` is released). The rest of the ``tck`` logic uses the synchronized reset. All three clocks must run while a reset is asserted. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -90,6 +90,7 @@ model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.v"]
 
 # SCAN
 [[inserted]]
@@ -112,3 +113,12 @@ reason = "the partition has no reset synchronizer or asynchronous reset, so test
 what = "latch"
 names = ["*lockup*"]
 reason = "each chain ends in a lockup latch that opens on the falling edge, ahead of its scan_out"
+
+[power]
+# The heavier of the two workloads that the specification names is all 43 memories under BIST:
+# the partition drew 119.8 mW in the BIST run against 105.5 mW under sustained traffic. The
+# window is the BIST run itself, from the start's Update-DR to done.
+mode = "mbist"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"

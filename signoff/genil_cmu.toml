@@ -90,6 +90,7 @@ model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.v"]
 
 # RESET CROSSINGS
 [[crossing]]
@@ -185,10 +186,13 @@ names = ["*lockup*"]
 reason = "a top chain takes a lockup latch at each change of clock domain"
 
 [power]
-# Each partition draws the workload's power of its own sign-off run on the current layout
-# (105.5 mW). The command counts a hardened block's own run only when that run judged the same
-# GDS, and the top's run can start before it.
-macro_mw.cmu_partition = 105.5
+# The heavier of the two workloads that the specification names is all 43 memories under BIST:
+# the partition drew 119.8 mW in the BIST run against 105.5 mW under sustained traffic. The
+# window is the BIST run itself, from the start's Update-DR to done.
+mode = "mbist"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
 # Written by 'make power-sources' (flow/bumps.py) from build/flow/genil_cmu/final.def:
 # each bump sits where the rail's M9 and M8 straps cross, and feeds the M9 strap at points
 # 2 um apart under its 16 um pad.

@@ -502,6 +502,7 @@ module genil_cmu_tb;
   bit        thr_prev_stall = 0;
   bit [127:0] thr_prev_data;
   bit        bist_quiet = 0;              // BIST is known to run
+  bit        done_seen = 0;               // the test port has read BIST done
   longint    walk_end = -1;               // no message before this cycle
   bit        tick_tight = 0;              // messages must carry a tick at most two behind
   longint    core_reset_at = -1;
@@ -1234,6 +1235,17 @@ module genil_cmu_tb;
       fails = dout[43:1];
     endtask
 
+    // Waits for BIST done with one-bit scans of BIST_STATUS, each of which captures it afresh.
+    static task bist_wait_done(longint started, output bit done);
+      bit [3:0]  cap;
+      bit [63:0] dout;
+      tap_ir(4'b1001, cap);
+      do
+        tap_dr(1, 0, dout);
+      while (!dout[0] && cyc - started < 40000);
+      done = dout[0];
+    endtask
+
     static task bist_level(bit level, output bit old_level);
       bit [3:0]  cap;
       bit [63:0] dout;
@@ -1719,6 +1731,13 @@ module genil_cmu_tb;
       for (int p = 0; p < PARTS; p++)
         set_queue(p, 0, 100, 50, 20'hFFFFF, 20'hFFFFF, 0);
       congest(0, 2, 1, 12'd100, 400);
+      // Ports 0 and 1 turn candidate in one cycle, and the round-robin starts at local port 0 after
+      // reset, so source 100 must be throttled first.
+      if (tbl.first_cand[100] != tbl.first_cand[101])
+        fail($sformatf("first candidates of ports 0 and 1 in cycles %0d and %0d, not in one cycle",
+                       tbl.first_cand[100], tbl.first_cand[101]));
+      else if (tbl.first_msg[100] > tbl.first_msg[101])
+        fail("port 1 was reported before port 0 after reset");
       congest(8, 4, 2, 12'd200, 400);
       congest(16, 8, 1, 12'd300, 600);
       congest(0, 32, 1, 12'd400, 1200);
@@ -2399,8 +2418,22 @@ module genil_cmu_tb;
       // start under traffic
       bist_level(1, old);
       started = cyc;
+      figure_line("bist_start_ns", $sformatf("%0d", $time));
       if (old)
         fail("BIST start level read 1 before it was written");
+
+      // The status is polled on the test port while the register checks below go on over the ring,
+      // so that the end figure marks the run and not those checks.
+      done_seen = 0;
+      fork
+        begin
+          bit polled_done;
+          bist_wait_done(started, polled_done);
+          if (polled_done)
+            figure_line("bist_end_ns", $sformatf("%0d", $time));
+          done_seen = 1;
+        end
+      join_none
       bist_quiet = 1;
       hist_ignore = 1;
       pace_restart();
@@ -2438,6 +2471,8 @@ module genil_cmu_tb;
         fail($sformatf("STATUS %08h after BIST, during the table walk", data));
       foreach (kept[i])
         check_register(kept[i]);
+      while (!done_seen)
+        core_cycles(16);
       bist_status(done, fails);
       if (!done)
         fail("BIST done not set after the run");
@@ -2492,6 +2527,116 @@ module genil_cmu_tb;
       hist_final(0, 7, 0, total);
       hist_final(20, 20, 0, total);
       hist_final(24, 31, 1, total);
+    endtask
+
+    // MEMORY FAULTS
+    // The memory models take their faults from +ram_faults=M:KIND:WORD:BIT,... at time zero. A stuck
+    // cell (stuck0, stuck1) or a corrupted read or write port (read, write) must set the fail flag of
+    // macro M alone. An output that shows the word being written (through) and a cell that flips after
+    // repeated reads of its word (disturb) are beyond March C- and leave the flags clear. A disturbed
+    // log record is then read three times over the registers. A bank is read only for a log read, so
+    // the cell must keep its value.
+    static task test_bist_faults();
+      string     list;
+      string     field [4];
+      int        n;
+      bit [42:0] expected = '0;
+      int        disturb_macro [$];
+      int        disturb_word [$];
+      int        disturb_bit [$];
+      bit        done;
+      bit [42:0] fails;
+      bit        old;
+      bit [31:0] first;
+      bit [31:0] data;
+      longint    started;
+      int        seen;
+
+      if (!$value$plusargs("ram_faults=%s", list))
+        fail("no +ram_faults list");
+      list = {list, ","};
+      n = 0;
+      field = '{"", "", "", ""};
+      for (int i = 0; i < list.len(); i++) begin
+        if (list.getc(i) == ":")
+          n++;
+        else if (list.getc(i) != ",") begin
+          if (n < 4)
+            field[n] = $sformatf("%s%c", field[n], list.getc(i));
+        end else begin
+          if (field[1] inside {"stuck0", "stuck1", "read", "write"})
+            expected[field[0].atoi()] = 1;
+          else if (field[1] == "disturb") begin
+            disturb_macro.push_back(field[0].atoi());
+            disturb_word.push_back(field[2].atoi());
+            disturb_bit.push_back(field[3].atoi());
+          end else if (field[1] != "through")
+            fail($sformatf("fault kind '%s' unknown", field[1]));
+          n = 0;
+          field = '{"", "", "", ""};
+        end
+      end
+
+      start_up();
+      bist_status(done, fails);
+      if (done || fails != 0)
+        fail("BIST status set before any run");
+
+      // run
+      bist_level(1, old);
+      started = cyc;
+      bist_quiet = 1;
+      hist_ignore = 1;
+      pace_restart();
+      seen = releases_seen;
+      bist_wait_done(started, done);
+      if (!done) begin
+        fail("BIST done not set");
+        return;
+      end
+      bist_status(done, fails);
+      note($sformatf("BIST done seen after %0d core cycles, fail flags %011h", cyc - started, fails));
+      if (fails != expected)
+        fail($sformatf("BIST fail flags %011h, expected %011h", fails, expected));
+      while (releases_seen == seen && cyc - started < 45000)
+        core_cycles(16);
+      if (releases_seen == seen)
+        fail("functional units did not restart after BIST");
+      bist_quiet = 0;
+
+      // disturbed log records
+      foreach (disturb_macro[i]) begin
+        int p = disturb_macro[i] / 10;
+        int b = disturb_macro[i] % 10 - 8;
+        bit [15:0] addr = part_addr(p, 12'(12'h400 + 512 * b + 2 * disturb_word[i] + disturb_bit[i] / 32));
+        if (b != 0) begin
+          fail($sformatf("disturb fault in macro %0d, which is not log bank 0", disturb_macro[i]));
+          continue;
+        end
+        reg_write(part_addr(p, 12'h002), 20);
+        core_cycles(20 * (disturb_word[i] + 3));
+        reg_write(part_addr(p, 12'h002), 0);
+        read_ok(part_addr(p, 12'h003), data);
+        if (data[2] != 0 || data[11:3] <= 9'(disturb_word[i]))
+          fail($sformatf("partition %0d LOG_STATUS %08h, record %0d not written", p, data, disturb_word[i]));
+        read_ok(addr, first);
+        for (int r = 0; r < 2; r++) begin
+          core_cycles(60);
+          read_ok(addr, data);
+          if (data != first)
+            fail($sformatf("partition %0d log record %0d read %08h after %08h", p, disturb_word[i], data,
+                           first));
+        end
+      end
+
+      // the flags clear when the start level falls
+      bist_level(0, old);
+      if (!old)
+        fail("BIST start level read 0 while BIST was done");
+      tap_idle(4);
+      bist_status(done, fails);
+      if (done || fails != 0)
+        fail($sformatf("BIST status done %0d, flags %011h after the start level fell", done, fails));
     endtask
 
     // RESETS AROUND RING TRANSFERS
@@ -2699,6 +2844,7 @@ module genil_cmu_tb;
         end
         "regs": test_regs();
         "bist": test_bist();
+        "bist_faults": test_bist_faults();
         "ring_resets": test_ring_resets();
         "reset_traffic": test_reset_traffic();
         default: fail($sformatf("no test %s", name));

@@ -1,0 +1,269 @@
+Genil-CMU test notes
+====================
+
+Genil-CMU is tested with memory BIST on all 43 macros, started and read through the IEEE 1149.1 test port, and with full scan over 72 chains. Ports and registers are specified in *Genil-CMU interface*, sections "Test port" and "Resets". The figures below come from the RTL or from a named testbench run (``tb/run.sh`` on the RTL).
+
+Memory BIST
+-----------
+
+Each macro has its own engine (``cmu_mbist``), so all 43 engines start in the same cycle and run in parallel. The engines of a partition are started by its ``bist_run`` input, and those of the two source-table banks and the throttle queue by the BIST sequencer at the top. While BIST runs the functional logic is held as in reset, and at the end the histograms, log banks and throttle queue are empty and the source table runs its 2,048-cycle initialization.
+
+March C-
+~~~~~~~~
+
+Each engine runs March C- in six elements, one memory operation per core cycle. Up means addresses 0 to N-1 and down means N-1 to 0, for a macro of N words. Every word is written with all zeros or all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations on each word
+     - cycles
+   * - 0
+     - up
+     - write 0
+     - N
+   * - 1
+     - up
+     - read 0, write 1
+     - 2N
+   * - 2
+     - up
+     - read 1, write 0
+     - 2N
+   * - 3
+     - down
+     - read 0, write 1
+     - 2N
+   * - 4
+     - down
+     - read 1, write 0
+     - 2N
+   * - 5
+     - up
+     - read 0
+     - N
+
+A read and the write that follows it take separate cycles. The read data is compared with the expected word in the next cycle, and any mismatching bit sets the engine's fail flag, which stays set until ``bist_run`` falls. Data at a single-port macro's output during a write cycle is never compared. There are no idle cycles between elements, so an engine takes 10N cycles of operations, plus one cycle to start and one to raise done.
+
+Engines and their cycles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The histogram macros are two-port register files. Their engine reads through the read port and writes through the write port, so one run covers both ports. The other macros are single-port SRAMs with one port to cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - count
+     - words x bits
+     - ports covered
+     - operation cycles
+     - time at 709 ps
+   * - histograms (``fakeregfile_128x64``)
+     - 32
+     - 128 x 64
+     - read port (reads), write port (writes)
+     - 1,280
+     - 0.91 us
+   * - log banks (``fakeram_256x64``)
+     - 8
+     - 256 x 64
+     - the single port
+     - 2,560
+     - 1.82 us
+   * - throttle queue (``fakeram_256x128``)
+     - 1
+     - 256 x 128
+     - the single port
+     - 2,560
+     - 1.82 us
+   * - source-table banks (``fakeram7_2048x39``)
+     - 2
+     - 2,048 x 39
+     - the single port
+     - 20,480
+     - 14.52 us
+
+An engine raises done 10N + 2 cycles after its ``bist_run`` rises, which is 1,282 cycles for a histogram, 2,562 for a log bank or the throttle queue and 20,482 for a source-table bank. The partition engines start one cycle after the top's, because ``bist_run`` is registered at the partition input, and they are done long before the table banks. The two source-table banks therefore set the length of a run. From the rising start level to done at the sequencer a run takes about 20,486 core cycles (two for the start synchronizer and 20,484 in the sequencer), which is 14.52 us at 709 ps. We measured this in the ``bist_faults`` run with a probe on the sequencer, and the ``bist`` run reports 20,491 cycles from Update-DR to the first credit word after the run.
+
+Fail flags
+~~~~~~~~~~
+
+There is one fail flag per macro, so a fault on either port of a histogram macro shows on that macro's flag. The flags are read in the ``BIST_STATUS`` register, where flag m is at bit 1 + m and bit 0 is done. They read as 0 until done is set, are held while the start level stays high, and clear when it falls or the core is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag m
+     - macro
+     - instance
+   * - 10p + l (p = 0 to 3, l = 0 to 7)
+     - histogram of local port l in partition p (port 8p + l)
+     - ``u_part<p>.g_port[l].u_port.u_histogram.u_ram.u_macro``
+   * - 10p + 8 + b (b = 0, 1)
+     - log bank b of partition p
+     - ``u_part<p>.u_log.g_bank[b].u_ram.u_macro``
+   * - 40, 41
+     - source-table bank 0 (even source IDs) and bank 1 (odd)
+     - ``u_table.g_bank[0].u_ram.u_macro``, ``u_table.g_bank[1].u_ram.u_macro``
+   * - 42
+     - throttle queue
+     - ``u_queue.u_ram.u_macro``
+
+Injected faults
+~~~~~~~~~~~~~~~
+
+The memory models in ``rtl/models`` take faults from the plusarg ``+ram_faults=M:KIND:WORD:BIT`` (a comma-separated list, one fault per macro), where M is the flag number above. The model finds its own number from its instance path, which also works in the flattened synthesis and routed netlists. With no such plusarg the models behave as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - fault
+     - BIST result
+   * - ``stuck0``, ``stuck1``
+     - one cell stuck at 0 or 1
+     - flag M set
+   * - ``read``
+     - reads of the word return the bit inverted (the read port of a histogram macro)
+     - flag M set
+   * - ``write``
+     - writes of the word store the bit inverted (the write port of a histogram macro)
+     - flag M set
+   * - ``through``
+     - the output shows the written word during a write cycle (single-port macros)
+     - no flag
+   * - ``disturb``
+     - the cell flips at the fourth read of its word since the word was last written (single-port macros)
+     - no flag
+
+The testbench run ``bist_faults`` places eleven faults at once: a read-port fault in histogram 2, a write-port fault in histogram 13, stuck cells in histogram 25, log bank 39, source-table bank 40 and the throttle queue (42), a write-through output in log bank 19 and read-disturbed cells in log bank 0 of every partition (8, 18, 28 and 38). It checks that BIST sets exactly flags 2, 13, 25, 39, 40 and 42, that the disturbed log records do not change when they are read three times over the registers, and that done and the flags clear when the start level falls. ``tb/run.sh --faults`` runs one fault at a time for each macro kind and port, including source-table bank 1. The run also passes in sign-off's gate-level simulation on the synthesized and routed netlists of the partition and the top, from random and all-ones starts, with every fault placed in its macro.
+
+Test port
+---------
+
+The TAP (``cmu_tap``) runs on ``tck`` and follows IEEE 1149.1. ``trst_n`` resets it asynchronously to Test-Logic-Reset, and ``test_mode`` holds that reset off. TDI and TMS are sampled on the rising edge of ``tck`` and TDO changes on the falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - instruction register
+     - 4 bits, captures 0101
+   * - instruction after Test-Logic-Reset
+     - ``IDCODE``
+   * - IDCODE
+     - 0x14A10001 with the default ``IDCODE_MANUFACTURER`` of 0 (bits 31:28 version 1, 27:12 part 0x4A10, 11:1 manufacturer, 0 one)
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - instruction
+     - data register
+     - captured
+     - updated
+   * - 0001
+     - ``IDCODE``
+     - 32 bits
+     - IDCODE
+     - nothing
+   * - 1000
+     - ``BIST_CTRL``
+     - 1 bit
+     - the current start level
+     - the start level, at Update-DR
+   * - 1001
+     - ``BIST_STATUS``
+     - 44 bits
+     - bit 0 done, bit 1 + m fail flag of macro m
+     - nothing
+   * - 1111 and every other code
+     - ``BYPASS``
+     - 1 bit
+     - 0
+     - nothing
+
+Sequences
+~~~~~~~~~
+
+The sequences below start and end in Run-Test/Idle. Each value is one ``tck`` cycle, shifting is least significant bit first, and x is a don't-care TDI bit. The testbench uses exactly these sequences (tasks ``tap_logic_reset``, ``tap_ir``, ``tap_dr``, ``bist_level``, ``bist_wait_done`` and ``bist_status`` in ``tb/genil_cmu_tb.sv``), and it changes TMS and TDI on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - TMS
+     - TDI
+     - tck cycles
+   * - reset to Run-Test/Idle
+     - 1 1 1 1 1 0
+     - x x x x x x
+     - 6
+   * - instruction scan of opcode i3 i2 i1 i0
+     - 1 1 0 0 0 0 0 1 1 0
+     - x x x x i0 i1 i2 i3 x x
+     - 10
+   * - data scan of n bits d0 to dn-1
+     - 1 0 0, then n - 1 zeros and a one, then 1 0
+     - x x x, then d0 to dn-1, then x x
+     - n + 5
+   * - start BIST: instruction scan of 1000, data scan of 1 bit
+     - 1 1 0 0 0 0 0 1 1 0, then 1 0 0 1 1 0
+     - x x x x 0 0 0 1 x x, then x x x 1 x x
+     - 16
+   * - read BIST status: instruction scan of 1001, data scan of 44 bits
+     - 1 1 0 0 0 0 0 1 1 0, then 1 0 0, 43 zeros and a one, 1 0
+     - x x x x 1 0 0 1 x x, then x x x, 44 zeros, x x
+     - 59
+   * - poll done, with ``BIST_STATUS`` already selected: data scan of 1 bit
+     - 1 0 0 1 1 0
+     - x x x 0 x x
+     - 6
+   * - end BIST: instruction scan of 1000, data scan of 1 bit
+     - as for the start
+     - x x x x 0 0 0 1 x x, then x x x 0 x x
+     - 16
+
+The instruction register shifts out its capture value 0101 (1, 0, 1, 0 in shift order) during an instruction scan. In a data scan the captured bit k appears at TDO after the falling edge of the cycle that shifts in dk, so it is strobed at the rising edge that ends that cycle. For ``BIST_STATUS`` that gives done first and then the fail flags of macros 0 to 42.
+
+BIST starts at the rising ``tck`` edge that leaves Update-DR, the last cycle of the start sequence. The start level passes a two-flop synchronizer into ``clk_core``, and the sequencer starts the engines on its rising edge. To wait for the end, ``BIST_STATUS`` is selected once and then scanned one bit at a time, since each data scan captures done afresh, until done is 1. The whole register is read after that. Instead of polling, a pattern can stay in Run-Test/Idle for at least 730 ``tck`` cycles at 20 ns (the 14.52 us run and two ``tck`` cycles for the done synchronizer) and read the status once. The testbench polls. In the ``bist`` run it prints the time at which the start sequence ended and the time of the first poll that read done (``FIGURE bist_start_ns 10653`` and ``FIGURE bist_end_ns 25373``). They are 14.72 us apart, because the simulated core period is 710 ps (the 709 ps halves are rounded to the picosecond) and a poll takes six ``tck`` cycles. A run with no faults reads done 1 and all 43 flags 0. Ending BIST clears done and the flags, and a new rising start level runs BIST again.
+
+Scan
+----
+
+The block has 72 scan chains from ``scan_in[71:0]`` to ``scan_out[71:0]``. Chains 0 to 63 are the 16 chains of each partition (``u_part<p>`` has chains 16p to 16p + 15), and chains 64 to 71 are the top's. The chains are stitched by the layout flow, so the RTL has no scan path and ``scan_out`` is 0 there.
+
+Two pins control test. ``test_mode`` is held at 1 for every scan pattern. It holds off the asynchronous reset of the three reset synchronizers and of the TAP, so the resets that the logic sees come from the synchronizer flops, which are on the chains. ``scan_en`` selects the scan input of every flop when 1. It also enables every clock gate through its test pin, and it disables every macro port, so shifting never writes a memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk_core``
+     - ``clk_ring``
+     - ``tck``
+   * - shift
+     - 1
+     - 1
+     - 10 ns (100 MHz)
+     - 10 ns, the same tester clock
+     - 10 ns, the same tester clock
+   * - capture
+     - 0
+     - 1
+     - 709 ps
+     - 4 ns
+     - 20 ns
+
+In shift one tester clock drives all three clock pins, and the paths between the three domains, lockup latches included, are timed for it (``constraints/genil_cmu_shift.sdc``). The tester strobes ``scan_out`` late in the 10 ns cycle, because a partition chain ends in a lockup latch that opens on the falling edge. In capture the clocks run at their functional periods with ``scan_en`` at 0, so the clock gates follow their functional enables and the macros can be accessed (``constraints/genil_cmu_capture.sdc``). The resets may be changed only while the clocks are stopped. The partition alone is timed the same way with ``clk_core`` at 10 ns in shift and 709 ps in capture (``constraints/cmu_partition_shift.sdc`` and ``cmu_partition_capture.sdc``).
+
+Scan chains
+-----------
+
+.. include:: scan_chains.rst
