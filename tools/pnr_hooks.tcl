@@ -31,9 +31,13 @@ proc route_options {stop_file} {
   return [list -droute_stop_file $stop_file]
 }
 
-proc repair_extracted_timing {rules hold_margin drc_file stop_file} {
+# The router's repair weighs area against slack, and by default stops where 1% of the period
+# costs more than 10% of the area of the cells it touches; the partition's last setup paths
+# cost 9 to 37%.
+proc repair_extracted_timing {rules repair_args hold_margin drc_file stop_file} {
+  set_opt_config -area_per_period 40
   repair_routed_timing -rounds 1 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -repair_args [keep_vt_options] \
+    -extract_args [list -ext_model_file $rules] -repair_args $repair_args \
     -route_args [list -output_drc $drc_file -droute_stop_file $stop_file]
 }
 
