@@ -578,13 +578,14 @@ $(SCAN_DIR)/broken.pass: $(SCAN_CASE).v $(SCAN_CASE).chains $(SCAN_CELLS) $(SCAN
 # Every level from the sources to GDS, the sign-off command on the partition and then the top,
 # and the project's own checks. A check that fails is reported at the end, after all have run.
 # The top's run counts each partition at the power of the partition's own run on the same GDS,
-# so signoff-top alone needs a partition run of the current layout.
+# so signoff-top alone needs a partition run of the current layout. Each run renews its figures
+# in runs/signoff.csv, which is committed with the run's record.
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff signoff-partition signoff-top
 signoff-partition: route views partition-sources
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(PARTITION)
 signoff-top: route views power-sources
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(TOP)
 
 # The top's DRC leaves the partitions' memories empty, so the partitions' vias onto their M4
 # supply rails read as short M4 pads there (M4.W.3). Each such marker of the top's last run must

@@ -41,14 +41,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # straps of its own cross each one and join the M6 straps above. They start 3.3 um inside the
 # macro, clear of its signal pins. A macro grid takes the core's M5 straps off the macro, and
 # the pins of the west column then need the narrow pair that the core grid had put over their
-# edge: without it the router left about 730 violations there, on M4 and M5.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+# edge: without it the router left about 730 violations there, on M4 and M5. Above and below a
+# macro the core's straps stop half a micron from it. With the 2 um of the placement halo there,
+# they stopped above the first row of cells, whose rails then reached a strap only beyond the
+# macro's sides, and a clock buffer in that row over a log memory read 8.3 mV of drop.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 0.5 2.0 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 0.288 -pitch 1.8 -offset 3.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 define_pdn_grid -name west_column -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient R0 \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0.5 2.0 0.5}
 add_pdn_stripe -grid west_column -layer M5 -width 0.12 -spacing 0.072 -pitch 10.0 -offset 0.084
 add_pdn_stripe -grid west_column -layer M5 -width 0.312 -spacing 0.288 -pitch 1.8 -offset 3.5
 add_pdn_connect -grid west_column -layers {M4 M5}

@@ -14,10 +14,14 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 
 # REPAIR ON EXTRACTED WIRES
 set rules $::env(PLATFORM)/rcx_patterns.rules
+# Setup is repaired to a margin, since sign-off's extraction read the partition's setup slack
+# 4.1 ps below the flow's in its first whole run. Sized alone, the partition's worst path kept
+# 0.8 ps, so this repair may change a cell's Vt; the share is counted after the stage.
+set setup_margin 6.0
 extract_for_timing $rules
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  repair_extracted_timing $rules [expr {$::env(HOLD_MARGIN) / 2.0}] $stage_dir/route.drc \
-    $stage_dir/route.stop
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < 0} {
+  repair_extracted_timing $rules [list -setup_margin $setup_margin] [expr {$::env(HOLD_MARGIN) / 2.0}] \
+    $stage_dir/route.drc $stage_dir/route.stop
 }
 
 # CHECKS

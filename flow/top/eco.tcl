@@ -85,7 +85,8 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 # CHECKS
 extract_for_timing $rules
 if {[worst_slack -min] < 0} {
-  repair_extracted_timing $rules [expr {$::env(HOLD_MARGIN) / 2.0}] $stage_dir/eco.drc $stage_dir/eco.stop
+  repair_extracted_timing $rules [keep_vt_options] [expr {$::env(HOLD_MARGIN) / 2.0}] $stage_dir/eco.drc \
+    $stage_dir/eco.stop
 }
 set violations [count_route_violations $stage_dir/eco.drc]
 set faults [count_wiring_faults]
