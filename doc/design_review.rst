@@ -1,7 +1,7 @@
 Genil-CMU design review
 =======================
 
-The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review.
+The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review. Rows P1 to P5 come from a review of the power budget against the measured grids after the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -92,5 +92,30 @@ The plan was reviewed against the requirements before any RTL was written. Concr
      - medium
      - ``reg_rsp_status[1:0]`` added to the partition register bus (ok, retry, error).
      - ``test=hist_readout`` and ``test=ring_resets``
+   * - P1
+     - The top's grid could not be widened to its share. M7 at its widest (0.544 um) spanned 50 um between M8 feeds, about 16.5 mV, and each 1.6 um M8 segment between bumps dropped about 26 mV, with 2.0 um the M8 maximum. The whole run read 7.6% against 2.0% once the partitions drew their power.
+     - high
+     - M8 and M9 are a mesh of 2.0 um straps, the rails alternating at the 1.0 um wide-metal spacing, 6 um a rail (1.2 ohm/sq a rail). M7 straps alternate every 2.7 um and meet an M8 strap of their rail every 6 um. The plan derives the mesh from the current per bump.
+     - sign-off power and drop runs of the top (run record *Top supply mesh and bumps*)
+   * - P2
+     - The bump array was off centre, 49 um of overhang on the east for VDD and 44 um on the north for VSS, and the worst drops stood at ``u_part0`` and ``u_part3``.
+     - medium
+     - Bump sites and strap offsets follow from the die size: 7 columns and 8 rows on 50 um, centred, with the mesh centred on the die.
+     - ``flow/bumps.py`` and the same runs
+   * - P3
+     - Each rail had its own 50 um grid, offset by 25 um, so 104 bumps stood 35 um apart, twice the density that bumps on a 50 um pitch allow.
+     - medium
+     - One 50 um grid over the whole block, VDD and VSS alternating as a chessboard, 28 bumps a rail.
+     - the same runs
+   * - P4
+     - The drops of the two levels did not add as planned. The top drew each partition's current evenly over its pins, the histogram columns draw about 2.5 times the average density, and the M6 between the top's M7 landings was counted by neither level.
+     - high
+     - The partition's own analysis is fed at point sources where the top's M7 lands on its M6 pins (``make partition-sources``). The M7 straps are symmetric about the die's centre line, so the upright and the mirrored copies have the same landings, and the script fails where they differ. The 0.3% reserve stays for the current crowding.
+     - partition power and drop runs with those sources
+   * - P5
+     - The partition's 0.47% rested on a grid with no whole run of its own, and its second M5 set was suspected of the top's 3,552 M4.W.3 markers.
+     - medium
+     - The partition's DRC on that grid finds no M4.W.3. The markers are the partition's via pads on its memories' M4 supply rails, which the top's DRC leaves empty, since it fills only the top's own memories with their LEF pins. ``make drc-nested`` holds every such marker to a memory supply pin, and the item stays listed as a fault of the sign-off command. The partition's power is taken from its own whole run.
+     - partition DRC run (run record *Partition DRC and the top's M4.W.3 markers*) and ``make drc-nested``
 
-The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split (0.4% partition and 2.0% top) could not be checked by reading, because the technology LEF has no layer resistance. It is checked on the first power grid.
+The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split could not be checked by reading, because the technology LEF has no layer resistance. It was checked on the first power grids and revised (P1 to P5).

@@ -95,7 +95,7 @@ Each reset may also be applied alone at any later time, with the effects given i
 Scan and test
 -------------
 
-``scan_in[71:0]`` and ``scan_out[71:0]`` carry 72 chains. Chains 16p to 16p+15 run through partition p and chains 64 to 71 through the top. The chain lengths and the order of flops along each chain are part of the test description that comes with the hand-off, and are measured when the chains are stitched.
+``scan_in[71:0]`` and ``scan_out[71:0]`` carry 72 chains. Chains 16p to 16p+15 run through partition p and chains 64 to 71 through the top. Partition chains hold 500 or 501 flops and top chains 378 or 379. The table of all 72 chains, with their clock domains and lockup latches, and the BIST and test-port sequences are in *Genil-CMU test notes*.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ Memory BIST runs March C- on all 43 macros and is started and read through the t
 Physical integration
 --------------------
 
-The estimated outline is about 320 x 430 um. The delivered GDS gives the final outline once the partition outline has been set from its first placement.
+The block is 336.528 x 406.080 um, and each partition 114.912 x 198.720 um. The partitions take the corners, ``u_part0`` and ``u_part1`` upright at x = 6.048 um and ``u_part2`` and ``u_part3`` mirrored at x = 215.568 um, with the north pair at y = 207.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -140,16 +140,21 @@ The estimated outline is about 320 x 430 um. The delivered GDS gives the final o
    * - south
      - test port, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 
-Port pins of the event and credit buses sit in front of the partition that serves them. Port buffers stand in a narrow strip between the block edge and the partition, and the chip should bring each port bus straight to its pins.
+Port pins of the event and credit buses sit in front of the partition that serves them, on M4. Port buffers stand in a narrow strip between the block edge and the partition, and the chip should bring each port bus straight to its pins.
 
 The block routes signals on M1 to M7. M8 and M9 carry only power. Over each partition a third of the M6 tracks, in evenly spaced horizontal bands, are left free for the switch crossbar wiring that crosses the block. The partition LEF abstract shows the bands free, and their positions are read from it. The chip may route over the block in these bands and nowhere else on M1 to M7.
 
-The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which land on its M9 straps. The supply is the kit's nominal 0.7 V, signed off at 0.63 V for setup and 0.77 V for hold. The IR analysis treats the bumps as ideal sources. Any drop in the package and in the bumps themselves is outside the budget of the block.
+Supply
+~~~~~~
+
+The supply pins are the M9 straps: 2.0 um wide, VDD and VSS alternating every 3 um, centred on the die. The block expects bumps on one 50 um grid centred on it, 7 columns from x = 18.264 um and 8 rows from y = 28.04 um, VDD and VSS alternating as on a chessboard with VDD at the south-west site (28 of each). Each bump pad of 16 um joins the M9 straps of its rail under it. The supply is the kit's nominal 0.7 V, signed off at 0.63 V for setup and 0.77 V for hold.
+
+Static drop is budgeted at 0.6% inside a partition, from the places where the top's M7 lands on its M6 supply straps, and 1.5% in the top from the bumps to those places, with 0.3% held in reserve. The two add at a partition cell. The IR analysis treats the bumps as ideal sources, so any drop in the package and in the bumps themselves is outside the budget of the block.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout, from the routed database of the last full build. The README records whether that build signed off.
+``make handoff`` builds these views from the routed databases into ``build/handoff``, and reads each one back (``scripts/check_views.py``): the LEF in the router, the Liberty in a timing session, the GDS in KLayout, the netlists and SPEF with their views, and each SDC against its netlist. It fails on a view that is missing or empty, or whose outline or pins differ from the routed database. The README records whether that build signed off.
 
 .. list-table::
    :header-rows: 1
@@ -161,19 +166,19 @@ The Makefile builds these views from a clean checkout, from the routed database 
      - top, with the partitions merged in, and the partition alone
      - chip layout
    * - LEF abstract
-     - partition
-     - placement and routing over the partition, with the reserved M6 bands free and the supply pins on M6
+     - both levels
+     - placement and routing over the block. The partition's shows the reserved M6 bands free and its supply pins on M6, each strap given as pieces centred on the top's landings. The top's has its M9 supply straps as pins.
    * - Liberty
-     - each level, one per sign-off corner
+     - each level, one per sign-off corner, each written with that corner alone
      - chip timing
    * - netlist
      - each level, routed, with scan
      - gate-level simulation and equivalence
    * - SPEF
-     - each level
+     - each level, one per corner
      - flat timing across the hierarchy
    * - SDC
      - each level, one per mode
      - constraints behind the Liberty views and for flat timing
 
-The SRAM models in the kit are typical only. Timing of paths through a macro in the Liberty views is therefore an estimate at every corner.
+The kit has one extraction rule set, so the SPEF files of the three corners hold the same parasitics. The SDC files take their port budgets from the mean clock arrival with a helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which the receiving flow needs too. The SRAM models in the kit are typical only, so the timing of paths through a macro in the Liberty views is an estimate at every corner. The top's timing model leaves out exceptions given with ``-through`` or ``-to``.

@@ -271,24 +271,61 @@ The die was first estimated at about 320 x 430 um. Two partition heights and one
 Power
 -----
 
-The block is fed from bumps on a 50 um grid over its whole area, VDD and VSS alternating, which are the sign-off sources on M9. M8 and M9 carry only power. The partition grid is M1 and M2 rails, two sets of M5 straps 2.7 um apart, wide M5 straps over each memory, and a pair of M6 straps beside each side of every reserved band, and those M6 straps are its supply pins. The top reaches them from M8 through via stacks.
+The block is fed from bumps on one 50 um grid over its whole area, VDD and VSS alternating as on a chessboard, and these bumps are the sign-off sources on M9. M8 and M9 carry only power. The partition grid is M1 and M2 rails, two sets of M5 straps 2.7 um apart, wide M5 straps over each memory, and a pair of M6 straps beside each side of every reserved band. Those M6 straps are the partition's supply pins, and the top's M7 lands on them.
 
-The limit is 3% static drop per rail at 1.25 times the workload's power. Static drop scales with current, which makes this 2.4% at the power of the workload itself (16.8 mV of the 0.7 V supply). The current of a partition passes through the M9 and M8 straps of the top before it reaches the partition pins. The drop at a partition cell is therefore the top drop at that pin plus the drop inside the partition. The budget is split between the levels:
+The limit is 3% static drop per rail at 1.25 times the power of the heavier workload. Static drop scales with current, which makes this 2.4% at the workload's own power (16.8 mV of the 0.7 V supply). A partition cell sees the top's drop at the landing above it plus the partition's own drop from there, so the budget is split:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - part
      - share
      - at 0.7 V
-   * - partition, from ideal sources at its pins
-     - 0.4%
-     - 2.8 mV
-   * - top, with the partitions as loads
-     - 2.0%
-     - 14.0 mV
+   * - partition, fed at the points where the top's M7 lands on its pins
+     - 0.6%
+     - 4.2 mV
+   * - top, with each partition at the power of its own sign-off run
+     - 1.5%
+     - 10.5 mV
+   * - reserve, for the partition's current crowding under the landings
+     - 0.3%
+     - 2.1 mV
 
-The workload is whichever draws more, the sustained 32-port traffic or all BIST running at once, and the sign-off power analysis uses the activity of that testbench run. The SRAM powers of the specification are added to each macro (2.0 mW per 128x64, 2.5 mW per 256x64, 3.5 mW per 256x128 and 4.0 mW per 2048x39), which is 21 mW per partition and 11.5 mW at the top. Which workload is heavier, and the drops themselves, are to be measured by the sign-off power and IR analysis. The split could not be checked by hand, because the technology LEF of the kit gives no layer resistance.
+Workload
+~~~~~~~~
+
+The specification asks for the heavier of the sustained 32-port traffic and all 43 memories under BIST at once. The SRAM powers of the specification are added to each macro (2.0 mW per 128x64, 2.5 mW per 256x64, 3.5 mW per 256x128 and 4.0 mW per 2048x39). Note that the sign-off command adds them to the memory models' own Liberty power, so a 128x64 memory counts about 9.7 mW, and the memories carry most of a partition's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - partition
+     - top, with four partitions
+   * - traffic (``test=workload``)
+     - 105.5 mW
+     - 452 mW
+   * - BIST (``test=bist``, from the start's Update-DR to done)
+     - 119.8 mW
+     - 510 mW
+
+The partition figures are sign-off power runs on the layout of commit 56891a3. The top's are power runs of the experiment layouts of this grid, with each partition stated at the figure beside it. BIST is the heavier, so both configurations take the BIST run, in the ``mbist`` mode, as the sign-off workload.
+
+Top grid
+~~~~~~~~
+
+The top draws about 0.73 A a rail in the BIST workload. The die holds 7 columns and 8 rows of bump sites on 50 um, centred (the first at 18.264 um and 28.04 um), so each rail has 28 bumps and a bump carries about 26 mA. The sign-off command takes 0.401 ohm/sq for M7, M8 and M9. The first grid, 1.6 um straps on M8 and M9 50 um apart a rail, gave each rail 12.5 ohm/sq, and M7 spanned 50 um between M8 feeds. It read 7.6% (review row P1).
+
+M8 and M9 are now a mesh of 2.0 um straps (the M8 maximum), the rails alternating at the 1.0 um wide-metal spacing, which is 6 um a rail, or 1.2 ohm/sq a rail in each direction. We estimate the drop as a disc of the area that one bump serves (radius R = 39.4 um) fed at its 16 um pad (r0 = 8 um)::
+
+    dV = I Rs / (2 pi) x [ln(R / r0) - (R^2 - r0^2) / (2 R^2)] = 26 mA x 1.2 ohm / (2 pi) x 1.12 = 5.5 mV, or 0.79%.
+
+The partitions draw about 3.5 times the spine's power density, so the drop over them is higher than this mean. M7 straps (0.544 um) alternate every 2.7 um, meet an M8 strap of their rail every 6 um, and land on every partition strap every 5.4 um a rail. Their places are fixed in the partition's coordinates (``flow/bands.tcl``), the same on the upright and the mirrored copies, which holds because the partitions stand symmetrically on the die. The top's drop analysis draws a block's current at the centre of each pin shape, so the partition's abstract gives each supply strap as pieces of one landing pitch, each centred on a landing.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+The partition's sign-off analysis is fed at the landings themselves (``make partition-sources``, written from the top's routed grid), so the M6 between landings is counted once, at this level.
 
 Timing
 ------
@@ -376,6 +413,30 @@ Size
 ----
 
 The requirements give about 72,000 cells per partition and about 32,000 for the logic of the top, 320,000 in all. ``QUEUES_PER_PORT`` is planned at 8 and accepted from 3 to 8. At 3 the total drops by about a third and event throughput is unchanged. The locked cell ceilings are twice the estimates (144,000 per partition and 64,000 for the top).
+
+The planned size is corrected to what synthesis measured at 8 queues, with no logic added or cut to meet the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - routed, with tree, buffers and repair
+   * - ``cmu_partition``
+     - 72,000
+     - 61,292
+     - 78,634
+   * - ``genil_cmu`` logic
+     - 32,000
+     - 10,883
+     - 22,380
+   * - block, four partitions and the top
+     - 320,000
+     - 256,051
+     - 336,916
+
+The synthesized figures are the sign-off size check's. The routed figures are the flow's final stage on the experiment layouts of the closure (run record *Top supply mesh and bumps*). Eight queues a port is the top of the accepted range, so the parameter stays at 8.
 
 Sign-off on this machine fits about 110,000 synthesized cells in one ASAP7 level, which is below the partition ceiling (R11). The first synthesis measures the cell count, recorded in runs/, and we set ``QUEUES_PER_PORT`` within 3 to 8 to come nearest to the estimate. A partition still above 110,000 cells at 3 queues takes the parameter below its range, as the requirements allow. The value in use is readable in the ``ID`` register.
 

@@ -332,3 +332,43 @@ command writes them with ``--record``.
      - -
      - 3,552 (M4.W.3, sampled)
      - 2,893 um2, 75.2 %
+   * - :doc:`drc_01_nested_memory_pins`, partition DRC alone (layout of commit 56891a3)
+     - 2026-12-26
+     - cmu_partition
+     - sign-off DRC
+     - -
+     - -
+     - -
+     - -
+     - 0 (48 of 240 windows)
+     - -
+   * - :doc:`power_01_top_mesh_and_bumps`, M8/M9 mesh and chessboard bumps, M7 at 10.8 um
+     - 2026-12-26
+     - genil_cmu
+     - final
+     - -2.5 ps
+     - -4.3 ps
+     - +7.0 ps
+     - 0
+     - 0
+     - 75.0 %
+   * - :doc:`power_01_top_mesh_and_bumps`, clock slew repair, M7 at 5.4 um, pin pieces
+     - 2026-12-26
+     - genil_cmu
+     - final
+     - +15.0 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0
+     - 74.8 %
+   * - partition with core straps to 0.5 um of the memories and routed repair at area weight 40
+     - 2026-12-26
+     - cmu_partition
+     - final; sign-off slack and electrical
+     - +3.8 ps; +5.3 ps (sign-off, SS)
+     - 0
+     - +10.2 ps; +9.6 ps (sign-off, FF)
+     - 0
+     - 0
+     - 10,391 um2, 61.9 %
