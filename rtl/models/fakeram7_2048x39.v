@@ -49,7 +49,7 @@ module fakeram7_2048x39 (
     if (at < 0 || at >= text.len()) begin
       return -100;
     end
-    return int'(text.getc(at)) - 48;
+    return int'(text[at]) - 48;
   endfunction
 
   function automatic int macro_number(string path);
@@ -75,11 +75,11 @@ module fakeram7_2048x39 (
       n = 0;
       field = '{"", "", "", ""};
       for (int i = 0; i < list.len(); i++) begin
-        if (list.getc(i) == ":") begin
+        if (list[i] == ":") begin
           n++;
-        end else if (list.getc(i) != ",") begin
+        end else if (list[i] != ",") begin
           if (n < 4) begin
-            field[n] = $sformatf("%s%c", field[n], list.getc(i));
+            field[n] = $sformatf("%s%c", field[n], list[i]);
           end
         end else begin
           if (field[0] != "" && field[0].atoi() == self) begin
