@@ -92,6 +92,27 @@ The resets are asserted asynchronously and released inside the block through syn
 
 Each reset may also be applied alone at any later time, with the effects given in the interface. Note that a core reset also clears the configuration registers, and software must configure the block again afterwards.
 
+Clock insertion and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's clock trees start at its clock pins, and the chip times its ports against the mean arrival at the block's registers. On the closure run's layout ``clk_core`` reaches the top's registers 452.5 ps after its pin at SS (347.3 ps at TT, 285.6 ps at FF), within 19.8 ps of each other at SS, and ``clk_ring`` reaches its registers after 99.0 ps at SS. Inside a partition ``clk_core`` takes 270.7 ps at SS from the partition's pin (203.9 ps at TT, 166.3 ps at FF), and the top's tree is balanced so that the partitions' registers meet its own. Every input and output is budgeted as an external delay counted from that mean arrival, with a BUFx4 driving each input and 5 fF on each output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay, in and out
+   * - ``port_*``
+     - 355 ps
+   * - ``thr_*``
+     - 284 ps
+   * - ``ring_*``
+     - 1.6 ns
+   * - ``tap_*``
+     - 9 ns (4 ns in scan shift)
+   * - ``scan_*``
+     - 4 ns in scan shift, 71 ps otherwise
+
 Scan and test
 -------------
 

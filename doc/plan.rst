@@ -306,10 +306,12 @@ The specification asks for the heavier of the sustained 32-port traffic and all 
      - 105.5 mW
      - 452 mW
    * - BIST (``test=bist``, from the start's Update-DR to done)
-     - 119.8 mW
-     - 510 mW
+     - 119.8 mW, and 118.1 mW in the closure run
+     - 510 mW, and 503.9 mW in the closure run
 
-The partition figures are sign-off power runs on the layout of commit 56891a3. The top's are power runs of the experiment layouts of this grid, with each partition stated at the figure beside it. BIST is the heavier, so both configurations take the BIST run, in the ``mbist`` mode, as the sign-off workload.
+The traffic figures and the first BIST figures are sign-off power runs on the layout of commit 56891a3 (partition) and on experiment layouts of this grid with each partition stated at the figure beside it (top). The closure run's figures are its whole runs (run record *Closure run: both levels from a clean build*). BIST is the heavier, so both configurations take the BIST run, in the ``mbist`` mode, as the sign-off workload.
+
+The closure run read 0.87% (VDD) and 0.83% (VSS) in the partition, at its histogram memories, and 1.12% and 1.11% in the top. The partition is over its share, while the sum with the reserve, 2.29%, stays within 2.4%. Each 128x64 memory counts about 9.7 mW there, its Liberty power and the specification's 2.0 mW added, where the specification gives 2.0 mW for IR analysis.
 
 Top grid
 ~~~~~~~~
@@ -426,17 +428,17 @@ The planned size is corrected to what synthesis measured at 8 queues, with no lo
    * - ``cmu_partition``
      - 72,000
      - 61,292
-     - 78,634
+     - 77,789
    * - ``genil_cmu`` logic
      - 32,000
      - 10,883
-     - 22,380
+     - 20,363
    * - block, four partitions and the top
      - 320,000
      - 256,051
-     - 336,916
+     - 331,519
 
-The synthesized figures are the sign-off size check's. The routed figures are the flow's final stage on the experiment layouts of the closure (run record *Top supply mesh and bumps*). Eight queues a port is the top of the accepted range, so the parameter stays at 8.
+The synthesized figures are the sign-off size check's. The routed figures are the flow's final stage in the closure run (run record *Closure run: both levels from a clean build*), physical cells aside. Eight queues a port is the top of the accepted range, so the parameter stays at 8.
 
 Sign-off on this machine fits about 110,000 synthesized cells in one ASAP7 level, which is below the partition ceiling (R11). The first synthesis measures the cell count, recorded in runs/, and we set ``QUEUES_PER_PORT`` within 3 to 8 to come nearest to the estimate. A partition still above 110,000 cells at 3 queues takes the parameter below its range, as the requirements allow. The value in use is readable in the ``ID`` register.
 

@@ -372,3 +372,23 @@ command writes them with ``--record``.
      - 0
      - 0
      - 10,391 um2, 61.9 %
+   * - :doc:`signoff_02_closure_run`, partition's whole run in ``make signoff`` from a clean build (commit 4520da9)
+     - 2026-12-26
+     - cmu_partition
+     - sign-off
+     - +5.3 ps (sign-off, SS)
+     - 0
+     - +9.6 ps (sign-off, FF)
+     - -
+     - 0
+     - 10,413 um2, 62.2 %
+   * - :doc:`signoff_02_closure_run`, top's whole run in the same ``make signoff``
+     - 2026-12-26
+     - genil_cmu
+     - sign-off
+     - +14.2 ps (sign-off, SS)
+     - 0
+     - +10.1 ps (sign-off, FF)
+     - -
+     - 3,695 (M4.W.3, sampled)
+     - 2,725 um2, 75.1 %
