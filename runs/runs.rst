@@ -392,3 +392,13 @@ command writes them with ``--record``.
      - -
      - 3,695 (M4.W.3, sampled)
      - 2,725 um2, 75.1 %
+   * - :doc:`signoff_02_closure_run`, top's whole run repeated with the stale pending rows removed (commit f6e772d)
+     - 2026-12-26
+     - genil_cmu
+     - sign-off
+     - +14.2 ps (sign-off, SS)
+     - 0
+     - +10.1 ps (sign-off, FF)
+     - -
+     - 3,695 (M4.W.3, sampled)
+     - 2,725 um2, 75.1 %

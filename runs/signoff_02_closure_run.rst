@@ -24,7 +24,11 @@ The top failed only on two rows of signoff/pending that no longer had a miss to 
            fail pending/*: nothing fails under the pending row genil_cmu:ir: remove the row
 
 Both rows were removed (commit f6e772d), and the top's whole run was repeated on the same GDS
-with the corrected list; its verdict is given below.
+with the corrected list, from 09:19 to 10:01, with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN genil_cmu (not signed off): 27 passed; open: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +105,16 @@ which read the characters by index and change nothing else, it passed on this ru
    scan shift: PASS 72 chains of genil_cmu
    scan shift: the case failed as it should
 
-The drop shares (``make ir-share``) and the repeated run of the top are recorded below.
+The drop shares fail on the partition's share, as signoff/pending lists (ir-share):
+
+.. code-block:: text
+
+   partition share: 0.870% against 0.60%: over
+   top share: 1.116% against 1.50%: ok
+   partition plus top plus reserve at workload: 2.286% against 2.4%: ok
+   partition plus top plus reserve at 1.25 times: 2.857% against 3.0%: ok
+
+``make signoff`` therefore ended with signoff-top, scan-shift and ir-share failed. The figures of
+the README come from this run, and runs/signoff.csv holds those of the repeated top run.
 
 Not done: ``signoff run --release``, since neither level passed.
