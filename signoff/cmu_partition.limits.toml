@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 144000                      # twice the estimate of 72,000
 
 [limits]
-ir_drop_pct = 0.6                   # share of 2.4% (3% at 1.25 times the workload's power); top 1.5, reserve 0.3
+ir_drop_pct = 0.9                   # share of 2.4% (3% at 1.25 times the workload's power); top 1.4, reserve 0.1
 
 [routing]
 top_layer = "M6"

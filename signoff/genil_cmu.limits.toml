@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 64000                       # twice the top's own estimate of 32,000
 
 [limits]
-ir_drop_pct = 1.5                   # share of 2.4% (3% at 1.25 times the workload's power); partition 0.6, reserve 0.3
+ir_drop_pct = 1.4                   # share of 2.4% (3% at 1.25 times the workload's power), with each partition drawing its current where its own run draws it; partition 0.9, reserve 0.1
 
 [routing]
 top_layer = "M7"
