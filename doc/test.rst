@@ -232,6 +232,39 @@ The instruction register shifts out its capture value 0101 (1, 0, 1, 0 in shift 
 
 BIST starts at the rising ``tck`` edge that leaves Update-DR, the last cycle of the start sequence. The start level passes a two-flop synchronizer into ``clk_core``, and the sequencer starts the engines on its rising edge. To wait for the end, ``BIST_STATUS`` is selected once and then scanned one bit at a time, since each data scan captures done afresh, until done is 1. The whole register is read after that. Instead of polling, a pattern can stay in Run-Test/Idle for at least 730 ``tck`` cycles at 20 ns (the 14.52 us run and two ``tck`` cycles for the done synchronizer) and read the status once. The testbench polls. In the ``bist`` run it prints the time at which the start sequence ended and the time of the first poll that read done (``FIGURE bist_start_ns 10653`` and ``FIGURE bist_end_ns 25373``). They are 14.72 us apart, because the simulated core period is 710 ps (the 709 ps halves are rounded to the picosecond) and a poll takes six ``tck`` cycles. A run with no faults reads done 1 and all 43 flags 0. Ending BIST clears done and the flags, and a new rising start level runs BIST again.
 
+Power windows
+-------------
+
+Sign-off power is measured over a window of one testbench run, and two runs print the bounds of their windows as figures. We count both in the testbench's own core cycles and read nothing inside the design, so the same bounds serve the RTL and the gate netlists. Each bound is ``$time`` in ns, rounded to the nanosecond.
+
+The ``workload`` run sets up pacing on every partition and then drives every port valid in every cycle for 10,000 core cycles (``+cycles=`` sets another length). The ports take turns at runs on one word, two and three words interleaved and random words, and one source per partition is hot. The ports are released at a rising edge, where no driver runs, and the run fails unless the phase has exactly the given number of cycles.
+
+In the ``bist`` run the window lies inside the cycles in which all 43 engines run, and it is counted from the end of the start sequence (``bist_start_ns``). The engines start after the two-flop synchronizer, the sequencer's rising edge and the partition input register, which is well inside 16 core cycles. The histogram engines end first, 1,280 operation cycles after their start, because their macros have 128 words. The window therefore opens 16 core cycles and closes 1,200 core cycles after the start sequence, which leaves 80 cycles of margin at the end. The whole run (``bist_start_ns`` to ``bist_end_ns``) is much longer, and once the log-bank and throttle-queue engines are done, some 2,560 cycles in, only the two source-table engines are left. We checked the window once with a probe on the engines in a separate build of the testbench. In the ``bist`` run all 43 engines ran from 10,657 ns to 11,566 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - marks
+     - value
+   * - ``traffic_start_ns``
+     - ``workload``
+     - the first rising edge that samples every port valid
+     - 4087
+   * - ``traffic_end_ns``
+     - ``workload``
+     - the last such edge, 9,999 core cycles later, before the ports are released
+     - 11186
+   * - ``bist_all_start_ns``
+     - ``bist``
+     - 16 core cycles after the start sequence ends
+     - 10664
+   * - ``bist_all_end_ns``
+     - ``bist``
+     - 1,200 core cycles after the start sequence ends
+     - 11505
+
 Scan
 ----
 

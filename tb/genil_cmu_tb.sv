@@ -1409,7 +1409,7 @@ module genil_cmu_tb;
     static task test_workload();
       longint total;
       real    per_cycle;
-      int     cycles = 3000;
+      int     cycles = 10000;
       void'($value$plusargs("cycles=%d", cycles));
       start_up();
       wait_table_ready();
@@ -1436,11 +1436,19 @@ module genil_cmu_tb;
           src_hi[k] = 12'd7;
         end
       end
+      // all-port phase
+      // The ports are released at a rising edge, where no driver runs, so the phase is exactly the
+      // given number of cycles whichever process wakes first at a falling edge.
       all_valid_run = 1;
       traffic_cycles = 0;
       hist.events = 0;
+      @(posedge clk_core);
       tr_hold = 0;
-      core_cycles(cycles);
+      @(posedge clk_core);
+      figure_line("traffic_start_ns", $sformatf("%0d", $time));
+      repeat (cycles - 1)
+        @(posedge clk_core);
+      figure_line("traffic_end_ns", $sformatf("%0d", $time));
       tr_hold = 1;
       core_cycles(30);
       wait_messages_drained();
@@ -1453,6 +1461,8 @@ module genil_cmu_tb;
       figure_line("events_per_cycle", $sformatf("%.3f", per_cycle));
       if (!all_valid_run)
         fail("workload had idle ports");
+      if (traffic_cycles != cycles)
+        fail($sformatf("all-port phase of %0d cycles, %0d asked for", traffic_cycles, cycles));
       if (total != hist.events || per_cycle < 32.0)
         fail($sformatf("events_per_cycle %.3f below 32", per_cycle));
     endtask
@@ -2421,6 +2431,22 @@ module genil_cmu_tb;
       figure_line("bist_start_ns", $sformatf("%0d", $time));
       if (old)
         fail("BIST start level read 1 before it was written");
+
+      // all engines running
+      // The window is counted in core cycles from the end of the start sequence. The start level
+      // passes two synchronizer flops, the sequencer starts the engines on its rising edge and the
+      // partitions register that once more, so 16 cycles cover every engine's start. The 128-word
+      // engines end 1,280 cycles after they start, and the window closes 80 cycles before that.
+      fork
+        begin
+          while (cyc < started + 16)
+            @(negedge clk_core);
+          figure_line("bist_all_start_ns", $sformatf("%0d", $time));
+          while (cyc < started + 1200)
+            @(negedge clk_core);
+          figure_line("bist_all_end_ns", $sformatf("%0d", $time));
+        end
+      join_none
 
       // The status is polled on the test port while the register checks below go on over the ring,
       // so that the end figure marks the run and not those checks.
