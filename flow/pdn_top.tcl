@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M7 straps of the two rails alternate every 2.7 um, at the places that the partitions'
+# The M7 straps of the two rails alternate every 1.35 um, at the places that the partitions'
 # abstracts expect (flow/bands.tcl). The partitions stand symmetrically about the die's vertical
 # centre line, and each rail's set of straps must too, so that a mirrored copy sees the same
 # landings as an upright one. That holds when the die's width less twice the partition's

@@ -186,13 +186,14 @@ names = ["*lockup*"]
 reason = "a top chain takes a lockup latch at each change of clock domain"
 
 [power]
-# The heavier of the two workloads that the specification names is all 43 memories under BIST:
-# the partition drew 119.8 mW in the BIST run against 105.5 mW under sustained traffic. The
-# window is the BIST run itself, from the start's Update-DR to done.
+# The heavier of the two workloads is all 43 memories under BIST, over the cycles in which every
+# engine runs: 119.0 mW in the partition and 31.5 mW in the top's own cells, against 113.9 mW and
+# 32.8 mW under sustained traffic over its 10,000-cycle all-port phase (power runs of commit
+# a75c512 on the layouts of commit 4520da9).
 mode = "mbist"
 workload = "test=bist"
-from_ns = "bist_start_ns"
-to_ns = "bist_end_ns"
+from_ns = "bist_all_start_ns"
+to_ns = "bist_all_end_ns"
 # Written by 'make power-sources' (flow/bumps.py) from build/flow/genil_cmu/final.def:
 # bumps on one 50 um grid centred on the die, VDD and VSS alternating, each
 # feeding its rail's M9 straps under its 16 um pad at points 2 um apart.
