@@ -508,16 +508,35 @@ clock-slew-case:
 	@grep -q '^verdict pass' $(CLOCK_SLEW_DIR)/case.figures
 
 # IR SHARE
-# Each level's static drop from its sign-off run, held to its share and to the chip's budget.
-# A run without an IR figure fails the check.
+# The sign-off command's drop analysis of the top ties all supply pins of a partition to one node,
+# so a partition's current goes wherever the top's grid is strongest. The partition's own run gives
+# the current through each of its landings, and the top's layout is analysed again with the
+# partitions taken out and each landing drawing that current, by the same drop solver that the
+# sign-off command runs (ir-landings). ir-share holds the partition's run, that analysis and their
+# sum to the budget. A run without an IR figure or current file fails the check.
+OPENROAD ?= openroad
 IR_DIR := build/ir
 IR_PARTITION_RUN ?= build/signoff/$(PARTITION)
 IR_TOP_RUN ?= build/signoff/$(TOP)
+IR_TOP_DEF ?= $(TOP_DIR)/final.def
 
-.PHONY: ir-share
-ir-share:
-	@mkdir -p $(IR_DIR)
+.PHONY: ir-landings ir-share
+ir-landings:
+	@rm -rf $(IR_DIR)/top && mkdir -p $(IR_DIR)/top
+	@python3 scripts/landing_currents.py --config signoff/$(PARTITION).toml --run $(IR_PARTITION_RUN) \
+	  --out $(IR_DIR)/landings.csv | tee $(IR_DIR)/landings.txt
+	@python3 scripts/ir_landings.py prepare --top-config signoff/$(TOP).toml --top-run $(IR_TOP_RUN) \
+	  --partition-run $(IR_PARTITION_RUN) --landings $(IR_DIR)/landings.csv --out $(IR_DIR)/top
+	@LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) $(IR_DIR)/top/sinks.lef" DEF=$(IR_TOP_DEF) \
+	  PLATFORM_RC=$(PLATFORM)/setRC.tcl DATA=$(IR_DIR)/top/data.tcl OUT=$(IR_DIR)/top \
+	  $(OPENROAD) -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/ir_landings.tcl \
+	  > $(IR_DIR)/top/session.log 2>&1 || { tail -n 20 $(IR_DIR)/top/session.log; exit 1; }
+	@python3 scripts/ir_landings.py report --out $(IR_DIR)/top --log $(IR_DIR)/top/session.log \
+	  | tee $(IR_DIR)/top/report.txt
+
+ir-share: ir-landings
 	@python3 scripts/ir_share.py --partition $(IR_PARTITION_RUN) --top $(IR_TOP_RUN) \
+	  --landings $(IR_DIR)/top/drop.json \
 	  --partition-limits signoff/$(PARTITION).limits.toml --top-limits signoff/$(TOP).limits.toml \
 	  | tee $(IR_DIR)/share.txt
 

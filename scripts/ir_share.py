@@ -9,11 +9,14 @@ from pathlib import Path
 # BUDGET
 # A partition's drop adds to the top's drop where the partition sits. Static drop grows with the
 # current, so at 1.25 times the workload's power each drop is 1.25 times as large. The shares
-# (0.6% and 1.5%) and the reserve of 0.3%, held for the partition's current crowding under the
-# top's landings, add up to the total, and 3% is 1.25 times 2.4%, so the sums fail only where a
-# share does; they are still checked, as the budget states them.
+# (0.9% and 1.4%) and a reserve of 0.1% for the rounding of the partition's current map add up to
+# the total, and 3% is 1.25 times 2.4%.
+# The sign-off command's own analysis of the top ties every supply pin shape of a partition to one
+# node, which spreads each partition's current wherever the top's grid is strongest. The top's
+# share is therefore held against the landing-current analysis (scripts/ir_landings.py), in which
+# each partition draws at each landing the current that its own run puts through it.
 TOTAL_PCT = 2.4
-RESERVE_PCT = 0.3
+RESERVE_PCT = 0.1
 PEAK_PCT = 3.0
 PEAK_POWER = 1.25
 GROUND_NETS = {"VSS", "GND", "VSSA", "GNDA"}
@@ -103,10 +106,36 @@ def level_drop(name, place, supply_volts):
     raise CannotRun(f"{name}: no IR figure in {report_path}, and no voltage files in {folder}; {why}")
 
 
+def landing_drops(path):
+    """Worst drop of the landing-current analysis: over everything, and over the partitions alone."""
+    try:
+        result = json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    overall = over_partitions = None
+    lines = []
+    for net in ("VDD", "VSS"):
+        regions = result.get(net) if isinstance(result, dict) else None
+        if not isinstance(regions, dict) or "spine" not in regions:
+            raise CannotRun(f"{path} has no drop of {net} in the spine")
+        partitions = sorted(name for name in regions if name not in ("spine", "solver_pct"))
+        if not partitions:
+            raise CannotRun(f"{path} has no drop of {net} over a partition")
+        for name in ["spine", *partitions]:
+            entry = regions[name]
+            value = number(entry.get("pct") if isinstance(entry, dict) else entry, f"{path} {net} {name}")
+            lines.append(f"top {net} over {name}: {value:.3f}%")
+            overall = value if overall is None else max(overall, value)
+            if name != "spine":
+                over_partitions = value if over_partitions is None else max(over_partitions, value)
+    return overall, over_partitions, lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds both levels' static drop to the chip's IR budget.")
     parser.add_argument("--partition", required=True, help="the partition's sign-off run folder or report.json")
     parser.add_argument("--top", required=True, help="the top's sign-off run folder or report.json")
+    parser.add_argument("--landings", required=True, help="drop.json of the top's landing-current analysis")
     parser.add_argument("--partition-limits", default="signoff/cmu_partition.limits.toml")
     parser.add_argument("--top-limits", default="signoff/genil_cmu.limits.toml")
     parser.add_argument("--supply-volts", type=float, default=0.7,
@@ -115,28 +144,34 @@ def main():
 
     try:
         shares = {"partition": level_share(arguments.partition_limits), "top": level_share(arguments.top_limits)}
-        drops = {}
-        for name in ("partition", "top"):
-            drops[name], source = level_drop(name, getattr(arguments, name), arguments.supply_volts)
-            print(f"{name}: {drops[name]:.3f}% from {source}")
+        partition, source = level_drop("partition", arguments.partition, arguments.supply_volts)
+        print(f"partition: {partition:.3f}% from {source}")
+        command_top, source = level_drop("top", arguments.top, arguments.supply_volts)
+        print(f"top, partitions tied to one node each: {command_top:.3f}% from {source}")
+        top, top_over_partitions, lines = landing_drops(arguments.landings)
+        print("\n".join(lines))
+        print(f"top, partitions drawn at their landings: {top:.3f}%, over the partitions {top_over_partitions:.3f}% "
+              f"(from {arguments.landings})")
     except CannotRun as error:
         print(f"FAIL ir share: {error}")
         return 1
 
     # CHECKS
     failed = []
-    for name in ("partition", "top"):
-        verdict = "ok" if drops[name] <= shares[name] else "over"
-        print(f"{name} share: {drops[name]:.3f}% against {shares[name]:.2f}%: {verdict}")
+    for name, value in (("partition", partition), ("top", top)):
+        verdict = "ok" if value <= shares[name] else "over"
+        print(f"{name} share: {value:.3f}% against {shares[name]:.2f}%: {verdict}")
         if verdict == "over":
-            failed.append(f"{name} {drops[name]:.3f}% over its {shares[name]:.2f}%")
-    total = drops["partition"] + drops["top"] + RESERVE_PCT
+            failed.append(f"{name} {value:.3f}% over its {shares[name]:.2f}%")
+    total = partition + top_over_partitions + RESERVE_PCT
     peak = PEAK_POWER * total
     for label, value, limit in (("workload", total, TOTAL_PCT), (f"{PEAK_POWER:g} times", peak, PEAK_PCT)):
         verdict = "ok" if value <= limit else "over"
-        print(f"partition plus top plus reserve at {label}: {value:.3f}% against {limit:.1f}%: {verdict}")
+        print(f"partition plus top over the partitions plus reserve at {label}: {value:.3f}% against {limit:.1f}%: "
+              f"{verdict}")
         if verdict == "over":
-            failed.append(f"partition plus top plus reserve {value:.3f}% at {label}, over {limit:.1f}%")
+            failed.append(f"partition plus top over the partitions plus reserve {value:.3f}% at {label}, "
+                          f"over {limit:.1f}%")
     if failed:
         print("FAIL ir share: " + "; ".join(failed))
         return 1

@@ -89,15 +89,43 @@ expect 1 "FAIL m6_wires: u_part0 100.0% of its M6 tracks free of signal wires, 1
 expect 1 "FAIL floorplan: no LEF gives the masters cmu_partition" python3 scripts/check_floorplan.py top \
   $cases/floorplan_top_reduced.def --lef "$kit/asap7sc7p5t_28_L_1x_220121a.lef" --routing-layers M2-M7
 
+# LANDING CURRENTS
+lc=$cases/landings
+scratch=$(mktemp -d)
+expect 0 "PASS landing currents: 3 sources" python3 scripts/landing_currents.py --config $lc/config.toml \
+  --run $lc/good --out $scratch/landings.csv
+expect 1 "FAIL landing currents: VDD: the sources' currents add up to 3.00 mA, not 5.00 mA" \
+  python3 scripts/landing_currents.py --config $lc/config.toml --run $lc/unbalanced --out $scratch/landings.csv
+expect 1 "FAIL landing currents: $lc/unparsed/ir/VDD.current.csv:5: unparsed line" \
+  python3 scripts/landing_currents.py --config $lc/config.toml --run $lc/unparsed --out $scratch/landings.csv
+expect 1 "FAIL landing currents: cannot read $lc/absent.toml" \
+  python3 scripts/landing_currents.py --config $lc/absent.toml --run $lc/good --out $scratch/landings.csv
+
+# LANDING DROP
+for folder in good missing; do
+  mkdir -p $scratch/$folder && cp $cases/ir_landings/$folder/* $scratch/$folder/
+done
+expect 0 "VSS u_part1: 1.300% (9.10 mV)" python3 scripts/ir_landings.py report --out $scratch/good
+expect 1 "FAIL landing drop: $scratch/missing/VSS.voltage.csv lacks the spine or a partition's landings" \
+  python3 scripts/ir_landings.py report --out $scratch/missing
+rm -rf $scratch
+
 # IR SHARE
+# The shares and the reserve add up to the total, so the sums fail only where a share does.
 ir=$cases/ir_share
-expect 0 "PASS ir share" python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within
-expect 1 "FAIL ir share: partition 0.650% over its 0.60%" \
-  python3 scripts/ir_share.py --partition $ir/partition_over --top $ir/top_within
+expect 0 "PASS ir share" python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within \
+  --landings $ir/landings_within.json
+expect 1 "FAIL ir share: partition 0.950% over its 0.90%" \
+  python3 scripts/ir_share.py --partition $ir/partition_over --top $ir/top_within --landings $ir/landings_within.json
+expect 1 "FAIL ir share: top 1.620% over its 1.40%" \
+  python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within --landings $ir/landings_over.json
+expect 1 "FAIL ir share: $ir/landings_truncated.json has no drop of VDD over a partition" \
+  python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within \
+  --landings $ir/landings_truncated.json
 expect 1 "FAIL ir share: $ir/malformed/report.json ir_drop_pct is not a number" \
-  python3 scripts/ir_share.py --partition $ir/malformed --top $ir/top_within
+  python3 scripts/ir_share.py --partition $ir/malformed --top $ir/top_within --landings $ir/landings_within.json
 expect 1 "FAIL ir share: top: no sign-off report" \
-  python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/absent
+  python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/absent --landings $ir/landings_within.json
 
 # CLOCK SLEW
 expect 2 "fail, 65 clock pins over their limit" make -s --no-print-directory clock-slew-case
