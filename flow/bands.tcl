@@ -40,9 +40,9 @@ proc block_bands {x_low y_low x_high height} {
 }
 
 # SUPPLY LANDINGS
-# The top's M7 straps land on the partition's M6 supply pins every 2.7 um a rail, the two rails
-# 1.35 um apart. In the partition's own coordinates VSS lands at 0.216 um plus multiples of 2.7 um
-# and VDD 1.35 um further on, on the upright and on the mirrored copies alike. At 5.4 um a rail
+# The top's M7 straps land on the partition's M6 supply pins every 1.8 um a rail, the two rails
+# 0.9 um apart. In the partition's own coordinates VSS lands at 0.216 um plus multiples of 1.8 um
+# and VDD 0.9 um further on, on the upright and on the mirrored copies alike. At 5.4 um a rail
 # the three landings nearest a histogram memory carried about half of its current.
-set landing_pitch 2.7
-set landing_phase [dict create VSS 0.216 VDD 1.566]
+set landing_pitch 1.8
+set landing_phase [dict create VSS 0.216 VDD 1.116]

@@ -16,12 +16,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M7 straps of the two rails alternate every 1.35 um, at the places that the partitions'
-# abstracts expect (flow/bands.tcl). The partitions stand symmetrically about the die's vertical
+# The M7 straps of the two rails alternate every 0.9 um, at the places that the partitions'
+# abstracts expect (flow/bands.tcl). At M7's maximum width they cover 71% of the layer, and
+# they carry the partitions' current towards the M8 straps and the bumps: with the partitions
+# drawing their landings' currents, M7 of 0.544 um every 2.7 um a rail read 2.16% of drop at the
+# top, 0.64 um 1.99% and 0.64 um every 1.8 um 1.79%. The partitions stand symmetrically about the die's vertical
 # centre line, and each rail's set of straps must too, so that a mirrored copy sees the same
 # landings as an upright one. That holds when the die's width less twice the partition's
 # offset is twice a phase, modulo the pitch.
-set m7_width 0.544
+set m7_width 0.64
 set part_box [[[ord::get_db_block] findInst [lindex $partitions 0]] getBBox]
 set part_x [expr {double([$part_box xMin]) / $dbu}]
 foreach net {VSS VDD} {
