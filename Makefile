@@ -615,10 +615,17 @@ drc-nested:
 	  --partition-def $(PART_DIR)/final.def --rule M4.W.3 \
 	  $(foreach macro,fakeregfile_128x64 fakeram_256x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
+# The SLVT share of each level's final layout.
+.PHONY: vt-count
+vt-count:
+	@for level in $(PARTITION) $(TOP); do \
+	  python3 scripts/count_vt.py build/flow/$$level/final.def | sed "s/^/vt $$level: /"; \
+	done
+
 signoff: route views pictures reports
 	@status=0; \
 	for target in signoff-partition signoff-top drc-nested reset-check equiv check-floorplan flat-timing clock-slew scan-shift \
-	  ir-share; do \
+	  ir-share vt-count; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	exit $$status
