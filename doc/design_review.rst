@@ -1,7 +1,7 @@
 Genil-CMU design review
 =======================
 
-The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review. Rows P1 to P5 come from a review of the power budget against the measured grids after the first full pass.
+The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review. Rows P1 to P5 come from a review of the power budget against the measured grids after the first full pass, and rows B1 to B3 from a review of that budget against the closure run.
 
 .. list-table::
    :header-rows: 1
@@ -117,5 +117,20 @@ The plan was reviewed against the requirements before any RTL was written. Concr
      - medium
      - The partition's DRC on that grid finds no M4.W.3. The markers are the partition's via pads on its memories' M4 supply rails, which the top's DRC leaves empty, since it fills only the top's own memories with their LEF pins. ``make drc-nested`` holds every such marker to a memory supply pin, and the item stays listed as a fault of the sign-off command. The partition's power is taken from its own whole run.
      - partition DRC run (run record *Partition DRC and the top's M4.W.3 markers*) and ``make drc-nested``
+   * - B1
+     - The top drew each partition's 168.7 mA evenly over its 428 VDD landings (0.39 mA each), while the three landings nearest an inner-column histogram memory carry about half of its 13.9 mA. No check measured the extra drop in the top's M7, M8 and mesh, which the 0.3% reserve was meant to cover. The sign-off command's analysis in fact ties every supply pin shape of a block to one node through 1 mOhm, so a partition's current goes wherever the top's grid is strongest.
+     - high
+     - ``make ir-landings`` takes the current through each landing from the partition's own run and analyses the top again, with the partitions taken out and each landing drawing its current, by the solver that the sign-off command runs. The abstract cannot steer that node, so this own check holds the top's share. The reserve drops to 0.1%. M7 now lands every 1.8 um a rail at its maximum width (0.64 um). The check read 2.38% on the closure layout, 1.79% on the new grid, against 1.4%, and the item stays open.
+     - landing-current runs (run record *Top drop with the partitions drawn at their landings*), release run
+   * - B2
+     - BIST was chosen as the heavier workload against a traffic figure averaged over the whole ``test=workload`` run, of which the all-port phase was at most a sixth.
+     - high
+     - The all-port phase lasts 10,000 cycles between ``traffic_start_ns`` and ``traffic_end_ns``, and BIST is measured over the cycles in which all 43 engines run (``bist_all_start_ns`` to ``bist_all_end_ns``). BIST stays the heavier: 119.0 mW against 113.9 mW in the partition, and 31.5 mW against 32.8 mW in the top's own cells, so 507.5 mW against 488.2 mW with four partitions. Both levels sign off on BIST.
+     - power runs of both workloads at both levels (run record *Power of both workloads over their windows*)
+   * - B3
+     - The top's 1.12% was read at a spine clock buffer, and the plan's hand estimate took the die's mean of 26 mA a bump, where a bump over a partition carries about 37 mA.
+     - medium
+     - ``make ir-share`` reports the top's worst drop over each partition apart from the spine's, from the landing-current analysis, and the plan's estimate is redone with the current over a partition.
+     - release run, ``build/ir/share.txt``
 
-The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split could not be checked by reading, because the technology LEF has no layer resistance. It was checked on the first power grids and revised (P1 to P5).
+The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split could not be checked by reading, because the technology LEF has no layer resistance. It was checked on the first power grids and revised (P1 to P5, B1 to B3).

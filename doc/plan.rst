@@ -282,47 +282,59 @@ The limit is 3% static drop per rail at 1.25 times the power of the heavier work
      - share
      - at 0.7 V
    * - partition, fed at the points where the top's M7 lands on its pins
-     - 0.6%
-     - 4.2 mV
-   * - top, with each partition at the power of its own sign-off run
-     - 1.5%
-     - 10.5 mV
-   * - reserve, for the partition's current crowding under the landings
-     - 0.3%
-     - 2.1 mV
+     - 0.9%
+     - 6.3 mV
+   * - top, with each partition drawing at each landing the current that its own run puts through it
+     - 1.4%
+     - 9.8 mV
+   * - reserve, for the rounding of that current map
+     - 0.1%
+     - 0.7 mV
+
+The split was 0.6%, 1.5% and a 0.3% reserve for the crowding of a partition's current under the landings until the closure run. That crowding is now measured at the top instead (review row B1).
 
 Workload
 ~~~~~~~~
 
-The specification asks for the heavier of the sustained 32-port traffic and all 43 memories under BIST at once. The SRAM powers of the specification are added to each macro (2.0 mW per 128x64, 2.5 mW per 256x64, 3.5 mW per 256x128 and 4.0 mW per 2048x39). Note that the sign-off command adds them to the memory models' own Liberty power, so a 128x64 memory counts about 9.7 mW, and the memories carry most of a partition's power.
+The specification asks for the heavier of the sustained 32-port traffic and all 43 memories under BIST at once. The SRAM powers of the specification are added to each macro (2.0 mW per 128x64, 2.5 mW per 256x64, 3.5 mW per 256x128 and 4.0 mW per 2048x39). Note that the sign-off command adds them to the memory models' own Liberty power, so a 128x64 memory counts about 9.7 mW, and the memories carry about 90 of a partition's 119 mW. We keep that conservative basis.
+
+Each workload is measured over its own window: traffic over the 10,000 cycles in which every port is valid (``traffic_start_ns`` to ``traffic_end_ns``), and BIST over the cycles in which all 43 engines run (``bist_all_start_ns`` to ``bist_all_end_ns``).
 
 .. list-table::
    :header-rows: 1
 
    * - workload
      - partition
+     - top's own cells
      - top, with four partitions
-   * - traffic (``test=workload``)
-     - 105.5 mW
-     - 452 mW
-   * - BIST (``test=bist``, from the start's Update-DR to done)
-     - 119.8 mW, and 118.1 mW in the closure run
-     - 510 mW, and 503.9 mW in the closure run
+   * - traffic, all-port phase
+     - 113.9 mW
+     - 32.8 mW
+     - 488.2 mW
+   * - BIST, all engines running
+     - 119.0 mW
+     - 31.5 mW
+     - 507.5 mW
 
-The traffic figures and the first BIST figures are sign-off power runs on the layout of commit 56891a3 (partition) and on experiment layouts of this grid with each partition stated at the figure beside it (top). The closure run's figures are its whole runs (run record *Closure run: both levels from a clean build*). BIST is the heavier, so both configurations take the BIST run, in the ``mbist`` mode, as the sign-off workload.
+These are sign-off power runs on the closure run's layouts (run record *Power of both workloads over their windows*). The memories draw the same in both, and the partition's logic and clock tree draw more under BIST, so BIST is the heavier at both levels and on both rails. Both configurations take it, in the ``mbist`` mode.
 
-The closure run read 0.87% (VDD) and 0.83% (VSS) in the partition, at its histogram memories, and 1.12% and 1.11% in the top. The partition is over its share, while the sum with the reserve, 2.29%, stays within 2.4%. Each 128x64 memory counts about 9.7 mW there, its Liberty power and the specification's 2.0 mW added, where the specification gives 2.0 mW for IR analysis.
+Current map
+~~~~~~~~~~~
+
+The sign-off command's drop analysis of the top joins every supply pin shape of a partition to one node, so a partition's current goes wherever the top's grid is strongest, and the top's figure says little about the drop above the partitions. We therefore hold the top's share with our own analysis (``make ir-landings``). The partition's own run, fed at the landings, gives the current through each landing, and the landings above the histogram memories carry up to seven times the mean. The top is then analysed again by the same solver, with the partitions taken out and each landing of each copy drawing its current. ``make ir-share`` holds the partition's run, this analysis and the sum of the partition's drop and the top's drop over the partitions, with the reserve, to the budget.
 
 Top grid
 ~~~~~~~~
 
-The top draws about 0.73 A a rail in the BIST workload. The die holds 7 columns and 8 rows of bump sites on 50 um, centred (the first at 18.264 um and 28.04 um), so each rail has 28 bumps and a bump carries about 26 mA. The sign-off command takes 0.401 ohm/sq for M7, M8 and M9. The first grid, 1.6 um straps on M8 and M9 50 um apart a rail, gave each rail 12.5 ohm/sq, and M7 spanned 50 um between M8 feeds. It read 7.6% (review row P1).
+The top draws about 0.73 A a rail in the BIST workload. The die holds 7 columns and 8 rows of bump sites on 50 um, centred (the first at 18.264 um and 28.04 um), so each rail has 28 bumps. The sign-off command takes 0.401 ohm/sq for M7, M8 and M9. The first grid, 1.6 um straps on M8 and M9 50 um apart a rail, gave each rail 12.5 ohm/sq, and M7 spanned 50 um between M8 feeds. It read 7.6% (review row P1).
 
-M8 and M9 are now a mesh of 2.0 um straps (the M8 maximum), the rails alternating at the 1.0 um wide-metal spacing, which is 6 um a rail, or 1.2 ohm/sq a rail in each direction. We estimate the drop as a disc of the area that one bump serves (radius R = 39.4 um) fed at its 16 um pad (r0 = 8 um)::
+M8 and M9 are now a mesh of 2.0 um straps (the M8 maximum), the rails alternating at the 1.0 um wide-metal spacing, which is 6 um a rail, or 1.2 ohm/sq a rail in each direction. M7 straps of 0.64 um (the M7 maximum) alternate every 0.9 um, so each rail has one every 1.8 um (1.1 ohm/sq a rail, upright), and they land on every partition strap they cross. Their places are fixed in the partition's coordinates (``flow/bands.tcl``), the same on the upright and the mirrored copies, which holds because the partitions stand symmetrically on the die.
 
-    dV = I Rs / (2 pi) x [ln(R / r0) - (R^2 - r0^2) / (2 R^2)] = 26 mA x 1.2 ohm / (2 pi) x 1.12 = 5.5 mV, or 0.79%.
+We estimate the spread from a bump as a disc of the area that it serves (radius R = 39.4 um) fed at its 16 um pad (r0 = 8 um). Over a partition a bump carries about 37 mA in the BIST workload, where the die's mean is 26 mA::
 
-The partitions draw about 3.5 times the spine's power density, so the drop over them is higher than this mean. M7 straps (0.544 um) alternate every 2.7 um, meet an M8 strap of their rail every 6 um, and land on every partition strap every 5.4 um a rail. Their places are fixed in the partition's coordinates (``flow/bands.tcl``), the same on the upright and the mirrored copies, which holds because the partitions stand symmetrically on the die. The top's drop analysis draws a block's current at the centre of each pin shape, so the partition's abstract gives each supply strap as pieces of one landing pitch, each centred on a landing.
+    dV = I Rs / (2 pi) x [ln(R / r0) - (R^2 - r0^2) / (2 R^2)] = 37 mA x 1.2 ohm / (2 pi) x 1.12 = 7.9 mV, or 1.13%.
+
+M7 lowers the upright sheet resistance to about 0.58 ohm/sq a rail, which gives about 0.83 ohm/sq for both directions together and 5.5 mV (0.78%). The histogram columns draw about 2.5 times the partition's mean density, and the bands along the die's north and south edges lie 28 um beyond the last bump rows, so the drop there is higher than this estimate.
 
 Partition grid
 ~~~~~~~~~~~~~~
