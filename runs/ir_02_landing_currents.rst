@@ -87,6 +87,35 @@ stand 28 um inside the die's edge: 11.4 to 12.5 mV on VSS at the south corners a
 at the 1.0 um spacing that the deck asks beside long edges, and the bump grid is fixed, so the top
 stays over its 1.4% share. The item is listed in ``signoff/pending`` (row ``ir-share``).
 
+Partition's worst memory
+------------------------
+
+On the kept grid the partition's worst is the inner histogram memory of ``g_port[3]`` on VDD
+(4.0 mV, 0.57%) and that of ``g_port[7]`` on VSS. Probe cells on the VDD shapes around
+``g_port[3]``'s memory read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - drop
+   * - M6 straps over the memory, at the landings and between them
+     - 0 to 1.3 mV
+   * - M5 strap over the rails' centre line (x = 47.3 um), along its whole length
+     - 4.0 mV
+   * - the other two VDD M5 straps over the memory (x = 49.1 and 50.9 um)
+     - 0.7 to 0.9 mV
+   * - M4 via pads under the centre-line strap, and the memory's node
+     - 4.0 mV
+
+The drop analysis draws a memory's current at the centre of each of its M4 rails, which lies
+under one M5 strap of the memory grid. That strap meets the M6 straps three times, each through
+one via array of 1 x 5 cuts (``via5_6_312_288_1_5_58_322``), so about 2.7 of the 4.0 mV stand in
+those M5 to M6 vias, 1.3 mV in M6 from the landings, and the M4 rails carry little. More M6
+straps over the memories would add vias there. This was not done, since the partition stands at
+0.58% against its 0.9% share, and a new partition grid would have meant a new layout of the
+partition before the release run.
+
 Also run
 --------
 
