@@ -7,9 +7,9 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-# A landing's node is the grid node of its source point's layer within this distance, in um.
-# The drop analysis gives each source a box of about one strap width around the point, and a
-# window that holds only wire nodes passes exactly the source's current.
+# A source feeds the grid nodes of its layer within half a strap width of its point, or the
+# nearest node within NEAR_UM where none is that close, as the drop analysis places its feed.
+HALF_UM = 0.144
 NEAR_UM = 0.4
 # The landings' currents must add up to the run's power at the supply within this share.
 SUM_TOLERANCE = 0.02
@@ -73,31 +73,27 @@ def read_segments(path):
 
 
 def landing_currents(points, segments, net):
-    """The current through each source point: all segments that leave its nodes."""
-    by_place = defaultdict(list)
+    """The current through each source point: all segments that leave the nodes it feeds."""
+    by_place = defaultdict(set)
     for index, (first, second, _) in enumerate(segments):
         for node in (first, second):
-            by_place[(node[0], round(node[1] / NEAR_UM), round(node[2] / NEAR_UM))].append(index)
+            by_place[(node[0], round(node[1] / NEAR_UM), round(node[2] / NEAR_UM))].add(index)
 
     results = []
     for layer, x, y in points:
         near = set()
         for column in range(round(x / NEAR_UM) - 1, round(x / NEAR_UM) + 2):
             for row in range(round(y / NEAR_UM) - 1, round(y / NEAR_UM) + 2):
-                near.update(by_place.get((layer, column, row), []))
-
-        def inside(node):
-            return node[0] == layer and abs(node[1] - x) <= NEAR_UM and abs(node[2] - y) <= NEAR_UM
-
-        amperes = 0.0
-        nodes = 0
-        for index in near:
-            first, second, current = segments[index]
-            if inside(first) != inside(second):
-                amperes += current
-                nodes += 1
-        if nodes == 0:
+                near.update(by_place.get((layer, column, row), ()))
+        nodes = {node for index in near for node in segments[index][:2]
+                 if node[0] == layer and abs(node[1] - x) <= NEAR_UM and abs(node[2] - y) <= NEAR_UM}
+        if not nodes:
             raise CannotRun(f"{net}: no grid node within {NEAR_UM} um of the source {layer} ({x}, {y})")
+        fed = {node for node in nodes if abs(node[1] - x) <= HALF_UM and abs(node[2] - y) <= HALF_UM}
+        if not fed:
+            fed = {min(nodes, key=lambda node: (node[1] - x) ** 2 + (node[2] - y) ** 2)}
+        amperes = sum(current for first, second, current in (segments[index] for index in near)
+                      if (first in fed) != (second in fed))
         results.append((layer, x, y, amperes))
     return results
 
