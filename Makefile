@@ -532,7 +532,7 @@ ir-landings:
 	  $(OPENROAD) -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/ir_landings.tcl \
 	  > $(IR_DIR)/top/session.log 2>&1 || { tail -n 20 $(IR_DIR)/top/session.log; exit 1; }
 	@python3 scripts/ir_landings.py report --out $(IR_DIR)/top --log $(IR_DIR)/top/session.log \
-	  | tee $(IR_DIR)/top/report.txt
+	  --partition-run $(IR_PARTITION_RUN) | tee $(IR_DIR)/top/report.txt
 
 ir-share: ir-landings
 	@python3 scripts/ir_share.py --partition $(IR_PARTITION_RUN) --top $(IR_TOP_RUN) \

@@ -119,7 +119,8 @@ def prepare(arguments):
     cells_mw = 1000 * sum(watts.values())
     sink_mw = {net: 1000 * arguments.supply_volts * sum(a for _, _, a in points) for net, points in landings.items()}
     summary = {"partitions": partitions, "partition_power_mw": partition_power, "top_cells_mw": cells_mw,
-               "sink_mw": sink_mw, "supply_volts": arguments.supply_volts}
+               "sink_mw": sink_mw, "supply_volts": arguments.supply_volts,
+               "landings": {net: [[x, y] for x, y, _ in points] for net, points in sorted(landings.items())}}
     (out / "prepare.json").write_text(json.dumps(summary, indent=1))
     print(f"top cells {cells_mw:.1f} mW, {len(partitions)} partitions drawn at their landings "
           + ", ".join(f"{net} {value:.1f} mW" for net, value in sorted(sink_mw.items()))
@@ -150,6 +151,7 @@ def report(arguments):
     partitions = summary["partitions"]
     log = Path(arguments.log).read_text() if arguments.log else ""
     result = {}
+    at_landing = {"VDD": {}, "VSS": {}}
     for net in ("VDD", "VSS"):
         path = out / f"{net}.voltage.csv"
         nominal = 0.0 if net in GROUND_NETS else volts
@@ -168,6 +170,7 @@ def report(arguments):
                     for partition in partitions:
                         if name.startswith(f"{partition}_landing_"):
                             region = partition
+                            at_landing[net][int(name.rsplit("_", 1)[1])] = drop
                     if drop > worst[region][0]:
                         worst[region] = (drop, (name, *place))
                     count += 1
@@ -189,8 +192,70 @@ def report(arguments):
                   f"({entry['at'][1]:.2f}, {entry['at'][2]:.2f})")
         if solver is not None:
             print(f"{net} solver's worst node: {result[net]['solver_pct']:.3f}%")
+    if arguments.partition_run:
+        combined(arguments, summary, at_landing, result)
     (out / "drop.json").write_text(json.dumps(result, indent=1))
     return 0
+
+
+# A partition cell is taken to see the top's largest drop among the landings within this distance
+# of it, and at least the nearest one. Landings stand on the M6 strap pairs, up to about 10 um
+# from a cell.
+SEEN_UM = 10.0
+
+
+def combined(arguments, summary, at_landing, result):
+    """Each partition cell's own drop plus the top's drop at the landings around it, in every copy."""
+    volts = summary["supply_volts"]
+    partitions = summary["partitions"]
+    for net in ("VDD", "VSS"):
+        places = summary["landings"][net]
+        count = len(places)
+        if len(at_landing[net]) != count * len(partitions):
+            raise CannotRun(f"{net}: {len(at_landing[net])} landing drops for {len(partitions)} copies of "
+                            f"{count} landings")
+        grid = defaultdict(list)
+        for index, (x, y) in enumerate(places):
+            grid[(int(x // SEEN_UM), int(y // SEEN_UM))].append(index)
+        nominal = 0.0 if net in GROUND_NETS else volts
+        path = Path(arguments.partition_run) / "ir" / f"{net}.voltage.csv"
+        worst = (0.0, None)
+        cells = 0
+        seen_cache = {}
+        try:
+            with open(path) as stream:
+                for row in csv.DictReader(stream):
+                    try:
+                        own = abs(float(row["Voltage"]) - nominal)
+                        x, y = float(row["X location"]), float(row["Y location"])
+                    except (KeyError, TypeError, ValueError):
+                        raise CannotRun(f"{path}: unparsed row {row}")
+                    key = (round(x, 1), round(y, 1))
+                    if key not in seen_cache:
+                        near = []
+                        for column in range(int(x // SEEN_UM) - 1, int(x // SEEN_UM) + 2):
+                            for line in range(int(y // SEEN_UM) - 1, int(y // SEEN_UM) + 2):
+                                near += grid.get((column, line), [])
+                        if not near:
+                            near = list(range(count))
+                        distance = {index: math.hypot(places[index][0] - x, places[index][1] - y) for index in near}
+                        nearest = min(distance.values())
+                        seen_cache[key] = [index for index, value in distance.items()
+                                           if value <= max(SEEN_UM, nearest)]
+                    for copy, name in enumerate(partitions):
+                        top = max(at_landing[net][copy * count + index] for index in seen_cache[key])
+                        if own + top > worst[0]:
+                            worst = (own + top, (name, row["Instance"], x, y, 100 * own / volts, 100 * top / volts))
+                    cells += 1
+        except OSError as error:
+            raise CannotRun(f"cannot read {path}: {error}")
+        if cells == 0:
+            raise CannotRun(f"{path} has no cells")
+        drop, (name, cell, x, y, own, top) = worst
+        result[net]["combined"] = {"pct": 100 * drop / volts, "mv": 1000 * drop, "at": [name, cell, x, y],
+                                   "partition_pct": own, "top_pct": top}
+        print(f"{net} partition cell plus the top around it: {100 * drop / volts:.3f}% ({1000 * drop:.2f} mV) at "
+              f"{cell} of {name} ({x:.2f}, {y:.2f}), {own:.3f}% in the partition and {top:.3f}% in the top")
 
 
 def main():
@@ -208,6 +273,7 @@ def main():
     second = commands.add_parser("report")
     second.add_argument("--out", required=True)
     second.add_argument("--log", help="the analysis session's log")
+    second.add_argument("--partition-run", help="the partition's sign-off run, to add each cell's own drop")
     arguments = parser.parse_args()
     try:
         return prepare(arguments) if arguments.command == "prepare" else report(arguments)

@@ -112,13 +112,13 @@ def landing_drops(path):
         result = json.loads(Path(path).read_text())
     except (OSError, json.JSONDecodeError) as error:
         raise CannotRun(f"cannot read {path}: {error}")
-    overall = over_partitions = None
+    overall = over_partitions = cells = None
     lines = []
     for net in ("VDD", "VSS"):
         regions = result.get(net) if isinstance(result, dict) else None
         if not isinstance(regions, dict) or "spine" not in regions:
             raise CannotRun(f"{path} has no drop of {net} in the spine")
-        partitions = sorted(name for name in regions if name not in ("spine", "solver_pct"))
+        partitions = sorted(name for name in regions if name not in ("spine", "solver_pct", "combined"))
         if not partitions:
             raise CannotRun(f"{path} has no drop of {net} over a partition")
         for name in ["spine", *partitions]:
@@ -128,7 +128,13 @@ def landing_drops(path):
             overall = value if overall is None else max(overall, value)
             if name != "spine":
                 over_partitions = value if over_partitions is None else max(over_partitions, value)
-    return overall, over_partitions, lines
+        entry = regions.get("combined")
+        if not isinstance(entry, dict):
+            raise CannotRun(f"{path} has no drop of {net} at the partition cells")
+        value = number(entry.get("pct"), f"{path} {net} combined")
+        lines.append(f"partition cell plus the top around it, {net}: {value:.3f}% at {entry.get('at')}")
+        cells = value if cells is None else max(cells, value)
+    return overall, over_partitions, cells, lines
 
 
 def main():
@@ -148,7 +154,7 @@ def main():
         print(f"partition: {partition:.3f}% from {source}")
         command_top, source = level_drop("top", arguments.top, arguments.supply_volts)
         print(f"top, partitions tied to one node each: {command_top:.3f}% from {source}")
-        top, top_over_partitions, lines = landing_drops(arguments.landings)
+        top, top_over_partitions, cells, lines = landing_drops(arguments.landings)
         print("\n".join(lines))
         print(f"top, partitions drawn at their landings: {top:.3f}%, over the partitions {top_over_partitions:.3f}% "
               f"(from {arguments.landings})")
@@ -163,15 +169,17 @@ def main():
         print(f"{name} share: {value:.3f}% against {shares[name]:.2f}%: {verdict}")
         if verdict == "over":
             failed.append(f"{name} {value:.3f}% over its {shares[name]:.2f}%")
-    total = partition + top_over_partitions + RESERVE_PCT
-    peak = PEAK_POWER * total
-    for label, value, limit in (("workload", total, TOTAL_PCT), (f"{PEAK_POWER:g} times", peak, PEAK_PCT)):
-        verdict = "ok" if value <= limit else "over"
-        print(f"partition plus top over the partitions plus reserve at {label}: {value:.3f}% against {limit:.1f}%: "
-              f"{verdict}")
-        if verdict == "over":
-            failed.append(f"partition plus top over the partitions plus reserve {value:.3f}% at {label}, "
-                          f"over {limit:.1f}%")
+    # The shares' sum adds the two worst places wherever they are. Each partition cell's own drop
+    # plus the top's drop at the landings around it, in every copy, is the drop that the cell sees.
+    sums = (("partition plus top over the partitions plus reserve", partition + top_over_partitions + RESERVE_PCT),
+            ("worst partition cell with the top around it plus reserve", cells + RESERVE_PCT))
+    for name, total in sums:
+        for label, value, limit in (("workload", total, TOTAL_PCT),
+                                    (f"{PEAK_POWER:g} times", PEAK_POWER * total, PEAK_PCT)):
+            verdict = "ok" if value <= limit else "over"
+            print(f"{name} at {label}: {value:.3f}% against {limit:.1f}%: {verdict}")
+            if verdict == "over":
+                failed.append(f"{name} {value:.3f}% at {label}, over {limit:.1f}%")
     if failed:
         print("FAIL ir share: " + "; ".join(failed))
         return 1

@@ -106,6 +106,12 @@ for folder in good missing; do
   mkdir -p $scratch/$folder && cp $cases/ir_landings/$folder/* $scratch/$folder/
 done
 expect 0 "VSS u_part1: 1.300% (9.10 mV)" python3 scripts/ir_landings.py report --out $scratch/good
+expect 0 "VSS partition cell plus the top around it: 1.643% (11.50 mV)" \
+  python3 scripts/ir_landings.py report --out $scratch/good --partition-run $cases/ir_landings/partition
+mkdir -p $scratch/short && cp $scratch/good/*.voltage.csv $scratch/short/ \
+  && cp $cases/ir_landings/short_prepare.json $scratch/short/prepare.json
+expect 1 "FAIL landing drop: VSS: 2 landing drops for 2 copies of 2 landings" \
+  python3 scripts/ir_landings.py report --out $scratch/short --partition-run $cases/ir_landings/partition
 expect 1 "FAIL landing drop: $scratch/missing/VSS.voltage.csv lacks the spine or a partition's landings" \
   python3 scripts/ir_landings.py report --out $scratch/missing
 rm -rf $scratch
@@ -122,6 +128,14 @@ expect 1 "FAIL ir share: top 1.620% over its 1.40%" \
 expect 1 "FAIL ir share: $ir/landings_truncated.json has no drop of VDD over a partition" \
   python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within \
   --landings $ir/landings_truncated.json
+expect 1 "FAIL ir share: $ir/landings_no_cells.json has no drop of VDD at the partition cells" \
+  python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within \
+  --landings $ir/landings_no_cells.json
+# A cell's drop above the sum of the two worst places can't come from a run; it is here to see
+# the check fail.
+expect 1 "FAIL ir share: worst partition cell with the top around it plus reserve 2.450% at workload" \
+  python3 scripts/ir_share.py --partition $ir/partition_within --top $ir/top_within \
+  --landings $ir/landings_cell_over.json
 expect 1 "FAIL ir share: $ir/malformed/report.json ir_drop_pct is not a number" \
   python3 scripts/ir_share.py --partition $ir/malformed --top $ir/top_within --landings $ir/landings_within.json
 expect 1 "FAIL ir share: top: no sign-off report" \
