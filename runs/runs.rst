@@ -402,3 +402,43 @@ command writes them with ``--record``.
      - -
      - 3,695 (M4.W.3, sampled)
      - 2,725 um2, 75.1 %
+   * - :doc:`power_02_workload_windows`, both workloads over their windows on the closure layouts
+     - 2026-12-26
+     - both
+     - power
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`ir_02_landing_currents`, top with M7 0.64 um every 1.8 um a rail, routed (landing drop 1.79% estimated)
+     - 2026-12-26
+     - genil_cmu
+     - route
+     - +7.3 ps (flow, SS)
+     - 0
+     - +9.4 ps (flow, FF)
+     - -
+     - 0 (router)
+     - 2,734 um2, 74.8 %
+   * - :doc:`signoff_03_release_run`, commit c3c9261
+     - 2026-12-26
+     - cmu_partition
+     - sign-off
+     - +5.3 ps (sign-off, SS)
+     - 0
+     - +9.6 ps (sign-off, FF)
+     - -
+     - 0 (48 of 240 windows)
+     - 10,413 um2, 62.2 %
+   * - :doc:`signoff_03_release_run`, commit c3c9261
+     - 2026-12-26
+     - genil_cmu
+     - sign-off
+     - +30.8 ps (sign-off, SS)
+     - 0
+     - +9.2 ps (sign-off, FF)
+     - -
+     - 3,845 (M4.W.3, sampled)
+     - 2,754 um2, 75.1 %
