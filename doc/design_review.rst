@@ -120,8 +120,8 @@ The plan was reviewed against the requirements before any RTL was written. Concr
    * - B1
      - The top drew each partition's 168.7 mA evenly over its 428 VDD landings (0.39 mA each), while the three landings nearest an inner-column histogram memory carry about half of its 13.9 mA. No check measured the extra drop in the top's M7, M8 and mesh, which the 0.3% reserve was meant to cover. The sign-off command's analysis in fact ties every supply pin shape of a block to one node through 1 mOhm, so a partition's current goes wherever the top's grid is strongest.
      - high
-     - ``make ir-landings`` takes the current through each landing from the partition's own run and analyses the top again, with the partitions taken out and each landing drawing its current, by the solver that the sign-off command runs. The abstract cannot steer that node, so this own check holds the top's share. The reserve drops to 0.1%. M7 now lands every 1.8 um a rail at its maximum width (0.64 um). The check read 2.38% on the closure layout, 1.79% on the new grid, against 1.4%, and the item stays open.
-     - landing-current runs (run record *Top drop with the partitions drawn at their landings*), release run
+     - ``make ir-landings`` takes the current through each landing from the partition's own run and analyses the top again, with the partitions taken out and each landing drawing its current, by the solver that the sign-off command runs. The abstract cannot steer that node, so this own check holds the top's share. The reserve drops to 0.1%. M7 now lands every 1.8 um a rail at its maximum width (0.64 um). The check read 2.38% on the closure layout and 1.84% in the release run, against 1.4%, so the item stays open. The worst partition cell with the top's drop around it reads 2.25% there, 2.35% with the reserve.
+     - landing-current runs (run record *Top drop with the partitions drawn at their landings*), release run (run record *Release run of 1.0*)
    * - B2
      - BIST was chosen as the heavier workload against a traffic figure averaged over the whole ``test=workload`` run, of which the all-port phase was at most a sixth.
      - high

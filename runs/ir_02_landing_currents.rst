@@ -71,7 +71,7 @@ currents. The last grid was also routed (0 violations, +7.3 ps setup at SS, +9.4
 
 Partition figures without a note come from a session of the same solver on the partition with those sources, at the closure run's 118.1 mW. That session is not part of the project; the release run's sign-off figures replace it. A grid of 0.544 um every
 1.35 um a rail was tried too, but the partition's VDD pins then took M7 vias in one column only,
-so it gave no figure.
+so it gave no figure. A probe that handed two M8 straps in each edge band to the rail with no bump at the nearest corner left a grid that the solver found not connected, and was not pursued.
 
 Where the top's drop stands
 ---------------------------
