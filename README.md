@@ -4,31 +4,33 @@ Genil-CMU is the telemetry and congestion management unit of a 32-port CXL switc
 
 ![Top level after routing](doc/layout_genil_cmu.png)
 
-The top after routing, drawn whole: the four partitions at the corners (red, the east pair mirrored), the source-table and throttle-queue memories on the spine (blue), and the M8 and M9 supply mesh. doc/layout_cmu_partition.png shows the partition. Both pictures are made by `make pictures` (flow/picture.py) from the GDS of the closure run named below.
+The top after routing, drawn whole: the four partitions at the corners (red, the east pair mirrored), the source-table and throttle-queue memories on the spine (blue), and the M8 and M9 supply mesh. doc/layout_cmu_partition.png shows the partition. Both pictures are made by `make pictures` (flow/picture.py) from the GDS of the release run named below.
 
 ## Targets and results
 
-**Not signed off.** The partition's whole sign-off run is OPEN on its static drop alone, and the top's is OPEN on its DRC of the partitions' memories (a fault of the sign-off command) and on its levels check, which waits for the partition. Release 1.0 is therefore not made: `signoff run --release` needs both levels passed. The RTL is frozen at commit 0a47c93. Every figure below comes from one `make signoff` from a clean build of commit 4520da9 (run record *Closure run: both levels from a clean build*), with the sign-off command's whole runs of both levels and the project's own checks on the same layouts, unless the last column says otherwise. In that run the top's whole run failed only on two rows of signoff/pending that had no miss left; it was repeated on the same GDS with the rows removed (commit f6e772d) and gave the same figures. The scan shift of that run could not start on the memory models of the time, and passed on the same netlists with those of commit fcea1a2.
+**Not signed off.** Release 1.0 is the build of commit c3c9261. In its release run the partition signs off (SIGNOFF PASS, and `signoff run --release` passes), and the top's whole run is OPEN on its DRC of the partitions' memories alone, a fault of the sign-off command for which `make drc-nested` stands in. The design is still not signed off, because the top misses its 1.4% drop share once each partition draws its current at the landings where its own run draws it (`make ir-landings`, our own analysis with the sign-off command's solver): 1.84% after three changes to the top's grid. The RTL is frozen at commit 0a47c93. Every figure below comes from one `make signoff` from a clean checkout of commit c3c9261 with an empty build folder (run record *Release run of 1.0*), with the sign-off command's whole runs of both levels and the project's own checks on the same layouts, unless the last column says otherwise. One own check of that run was fixed and run again on its outputs at commit 9c91d23: the drop shares, whose landing currents added up to 190.3 mA where the partition's run drew 170.0 mA (a neighbouring node's current counted twice).
 
 | target | limit | cmu_partition | genil_cmu | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | OPEN, 27 passed, open: ir | OPEN, 27 passed, open: drc (tool), levels | whole runs |
-| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +5.3 ps | +14.2 ps | whole runs |
-| hold at FF, 8 ps uncertainty | >= 0 | +9.6 ps | +10.1 ps | whole runs |
-| setup and hold across the hierarchy, every mode | >= 0 | | +0.8 / +10.1 ps, crossings +16.8 / +17.9 ps | `make flat-timing`, 15 sessions |
-| partition outputs' slew at SS, flat | <= 90% of 320 ps | | 70.8 ps | `make flat-timing` |
-| clock-pin slew, every mode and corner | <= 60 ps | 55.8 ps (SS) | 46.9 ps (SS) | `make clock-slew`, 27 runs |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | OPEN, 28 passed, open: drc (tool) | whole runs |
+| release bars (`signoff run --release`) | pass | PASS, 29 passed | FAIL, 29 passed; failed: drc (its pending row does not hold at a release) | release runs on the same GDS |
+| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +5.3 ps | +30.8 ps | whole runs |
+| hold at FF, 8 ps uncertainty | >= 0 | +9.6 ps | +9.2 ps | whole runs |
+| setup and hold across the hierarchy, every mode | >= 0 | | +0.8 / +9.4 ps, crossings +20.6 / +21.3 ps | `make flat-timing`, 15 sessions |
+| partition outputs' slew at SS, flat | <= 90% of 320 ps | | 78.4 ps | `make flat-timing` |
+| clock-pin slew, every mode and corner | <= 60 ps | 55.8 ps (SS) | 48.3 ps (SS) | `make clock-slew`, 27 runs |
 | router violations, antenna, wiring faults | 0 | 0, n/a, 0 | 0, n/a, 0 | whole runs |
-| DRC | no class beyond a stock block's | 0 (48 of 240 windows) | 3,695 of M4.W.3, all on the partitions' memory supply pins (tool: see below) | whole runs |
+| DRC | no class beyond a stock block's | 0 (48 of 240 windows) | 3,845 of M4.W.3, all on the partitions' memory supply pins (tool: see below) | whole runs, `make drc-nested` |
 | slew, capacitance, fanout | Liberty's | pass | pass | whole runs |
-| static drop on each rail (BIST workload) | 0.6% / 1.5% | 0.87% (VDD), 0.83% (VSS) | 1.12% (VDD), 1.11% (VSS) | whole runs |
-| drop shares, with the 0.3% reserve | <= 2.4% | | partition over its share; 2.29% in all, 2.86% at 1.25 times (limit 3%) | `make ir-share` |
-| power of the workload (BIST) | | 118.1 mW (90.5 mW in memories) | 503.9 mW, partitions included | whole runs |
-| port registers from the mean clock at SS | <= 35.45 ps | 21.7 ps | 1.9 ps (clk_core) | whole runs |
-| SLVT share of cells | <= 35% | 32.5% | 8.0% | flow |
+| static drop on each rail, sign-off command | 0.9% / 1.4% | 0.58% (VDD), 0.59% (VSS) | 1.06% (VDD), 1.08% (VSS), each partition tied to one node | whole runs |
+| static drop of the top, each partition drawn at its landings | 1.4% | | 1.54% (VDD), 1.84% (VSS); spine 1.29%, 1.59%; over `u_part0` to `u_part3` 1.25, 1.48, 1.23, 1.54% (VDD) and 1.84, 1.49, 1.75, 1.52% (VSS) | `make ir-landings` |
+| drop shares with the 0.1% reserve | <= 2.4%, 3% at 1.25 times | | sum of the two worst places 2.53%; worst partition cell with the top around it 2.35%, 2.93% at 1.25 times | `make ir-share` |
+| power of the workload (BIST, all engines running) | | 119.0 mW (90.8 mW in memories) | 507.6 mW, partitions included | whole runs |
+| port registers from the mean clock at SS | <= 35.45 ps | 21.7 ps | 3.3 ps (clk_core) | whole runs |
+| SLVT share of cells | <= 35% | 32.3% | 8.8% | `make vt-count` |
 | outline | 114.9 x 198.7 um, 336.5 x 406.1 um | 22,835 um2, 62.2% | 136,657 um2, 75.1% (partitions as macros) | whole runs |
 | scan chains, length spread | 16 and 8, <= 2% | 16 x 500-501, 0.2% | 8 x 378-379, 0.3% | flow, `final.chains` |
-| scan shift through all 72 chains | pass | | pass (broken case fails) | `make scan-shift` on the final netlists |
+| scan shift through all 72 chains | pass | | pass, 72 chains (broken case fails) | `make scan-shift` on the final netlists |
 | four-state reset check, equivalence | pass | pass | pass | `make reset-check`, `make equiv` |
 | synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 10,883 | whole runs (size check) |
 | events absorbed per cycle | 32 | 32.000 | | testbench `test=workload` |
@@ -36,23 +38,24 @@ The top after routing, drawn whole: the four partitions at the corners (red, the
 | congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency` |
 | coverage, lines and branches | 90% | 98.5%, 99.1% | 98.3%, 97.1% | whole runs |
 | mutants caught (all, control) | 85%, 70% | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | whole runs |
+| hand-off views read back | all | 27 views of both levels pass | | `make handoff` on the release run's databases |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (doc/plan.rst, with the corrected size, the power budget and its derivation), interface (doc/interface.rst), integration notes (doc/integration.rst), test notes with the chain table (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1 and P1 to P5).
+- Specification (doc/plan.rst, with the corrected size, the drop budget and its current map, both workloads and the hand estimate), interface (doc/interface.rst), integration notes (doc/integration.rst), test notes with the chain table and the power windows (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1, P1 to P5 and B1 to B3).
 - RTL of both levels at full size, with `QUEUES_PER_PORT` at 8, frozen at commit 0a47c93.
-- Self-checking testbench with a reference model: twelve runs, all passing on the RTL and on both netlists of each level (gatesim), including BIST with injected memory faults that must set exactly the faulty macros' flags and the test-port sequences of the test notes.
-- Flow from synthesis to routed GDS at both levels: scan chains stitched by placement and ending in lockup latches, output buffers beside their pins, clock trees held under 60 ps at every pin, a supply mesh on M8 and M9 with bumps on one centred 50 um grid, and a routed ECO at the top.
-- Hand-off views (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, each read back by `scripts/check_views.py` (27 views pass on the closure run).
-- The project's own checks on the closure run's layouts: flat timing in every mode and corner, clock-pin slew, scan shift through all 72 chains, the four-state reset check, equivalence, the floorplan and scan check, the Vt count and the drop shares.
+- Self-checking testbench with a reference model: twelve runs, all passing on the RTL and on both netlists of each level (gatesim), including a 10,000-cycle all-port phase and BIST with injected memory faults that must set exactly the faulty macros' flags. Both workloads are measured over their own windows, and BIST, with all 43 engines running, is the heavier at both levels (119.0 against 113.9 mW in the partition).
+- Flow from synthesis to routed GDS at both levels: scan chains stitched by placement and ending in lockup latches, output buffers beside their pins, clock trees held under 60 ps at every pin, M7 at its maximum width landing on the partitions every 1.8 um a rail, a supply mesh on M8 and M9 with bumps on one centred 50 um grid, and a routed ECO at the top.
+- The partition, signed off: SIGNOFF PASS in the release run, with its drop at 0.59% against 0.9%.
+- Hand-off views (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, each read back by `scripts/check_views.py`.
+- The project's own checks on the release run's layouts pass: flat timing in every mode and corner, clock-pin slew, scan shift through all 72 chains, the four-state reset check, equivalence, the floorplan and scan check, the nested DRC and the Vt count. The drop shares fail on the top's share (below).
 
 Open (each has a row in signoff/pending):
 
-- The partition's static drop, 0.87% on VDD and 0.83% on VSS against 0.6%, at the histogram memories. The sign-off command adds the locked memory powers to the memory models' own Liberty power, so a 128x64 memory counts about 9.7 mW where the specification gives 2.0 mW for IR analysis, and the memories carry 90.5 of the partition's 118.1 mW. The locked limit, applied so, misstates the requirement. With the top's drop the two levels add to about 2.0% with the reserve, within the 2.4% of the whole budget.
-- The top's DRC sample has 3,695 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command, and `make drc-nested` stands in.
-- The top's levels check stays open until the partition's run passes.
+- The top's drop share. The sign-off command's analysis of the top joins every supply pin of a partition to one node, so it reads 1.08%. With each partition drawing at each landing the current that its own run puts through it, the top reads 1.84% on VSS and 1.54% on VDD against 1.4%, and the sum of the two levels' worst places with the reserve is 2.53% against 2.4%. The worst partition cell with the top's drop around it reads 2.25% (2.35% with the reserve, 2.93% at 1.25 times the power against 3%), so the specification's limit holds at every cell; the locked share of the top does not. The drop stands in the M8 and M9 spread along the die's north and south edges, outside the first and last bump rows, with M8 and M9 at their widest straps and the bumps on their fixed grid (run record *Top drop with the partitions drawn at their landings*). The memories count about 4.8 times the specification's figure for IR analysis (Liberty power plus the specification's), which we keep as a conservative basis.
+- The top's DRC sample has 3,845 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d, same result), and `make drc-nested` stands in.
 
 ## Building
 
@@ -65,7 +68,7 @@ make ci           # the test command: what CI runs (see .ci/run)
 make signoff      # every level from the sources to GDS, the sign-off command on both levels, and the own checks
 ```
 
-Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD's timer, and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu.toml`. Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures.
+Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD (its timer, and its drop solver for `make ir-landings`), and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu.toml`. Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures. Its drop analysis of the top joins every supply pin of a partition to one node, so `make ir-landings` analyses the top again with each partition drawing at each landing the current of its own run, by the same solver.
 
 ## Layout of the repository
 
