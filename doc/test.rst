@@ -265,6 +265,69 @@ In the ``bist`` run the window lies inside the cycles in which all 43 engines ru
      - 1,200 core cycles after the start sequence ends
      - 11505
 
+Mutants
+-------
+
+The sign-off mutant check changes one operator, condition, constant or reset of the RTL at a time, and a mutant counts as caught when a testbench run fails or hangs. Six mutants survived the release run (run record *Release run of 1.0*), two drawn in the partition and four in the top. The numbers below are those of each configuration's draw, which depends on the RTL alone. Three of the six change what a user sees at the ports and registers, and the testbench now checks that behaviour. The other three change nothing at any pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - place
+     - signal
+     - change
+     - caught by
+   * - partition 92
+     - ``rtl/cmu_credit.sv:50``
+     - ``g_port[6].u_port.u_credit.pointer``
+     - ``units[q] != 2'd0`` stuck at 1, so the pointer of queue 6 also moves in cycles without units
+     - ``credit_latency``
+   * - partition 96
+     - ``rtl/cmu_log.sv:112``
+     - ``u_log.target_addr``
+     - ``frozen[1]`` stuck at 0 in ``if (frozen[1-b])``, so a release of bank 0 while bank 1 is full leaves writing in the old bank
+     - ``hist_readout``
+   * - top 105
+     - ``rtl/cmu_credit.sv:23``
+     - ``u_part3.g_port[0].u_port.u_credit.found``
+     - the class mask term three places past the pointer of queue 1 stuck at 0, so a class alone in that place is never served
+     - ``credit_latency``
+   * - top 24
+     - ``rtl/cmu_reset_sync.sv:18``
+     - ``u_tap_reset.stage``
+     - the second flop of the ``trst_n`` synchronizer loses its reset
+     - not reachable
+   * - top 96
+     - ``rtl/cmu_histogram.sv:123``
+     - ``u_part2.g_port[4].u_port.u_histogram.write_valid``
+     - ``write_valid`` is not cleared by the functional reset
+     - not reachable
+   * - top 99
+     - ``rtl/cmu_source_table.sv:231``
+     - ``u_table.bank_rdata_q``
+     - ``stage_valid[3]`` stuck at 1, so the read data register of bank 1 also loads in cycles with no operation in stage 3
+     - not reachable
+
+Checks added
+~~~~~~~~~~~~
+
+The ``credit_latency`` run ends with a core reset and two steps without traffic, in which the credit model checks every word of every port:
+
+- After the reset every class has a queue of its own at three units a cycle, so each pointer rests just past its class. A lone class then lies 7 places past its queue's pointer. Seven writes of ``QMAP`` to every partition turn the classes against the queues, so that the one class of each queue lies 0, 1 and so on up to 6 places past the pointer, and the search finds a lone class in every place. Mutant top 105 leaves class 3 of port 24 without units under the fourth map.
+- Every partition then maps two classes to each of queues 4 to 7 and sets ``RATE[0][0]`` below one unit, so the pointers wait through cycles without units. Mutant partition 92 gives the units of queue 6 on local port 6 to the wrong class within a few cycles.
+
+The ``hist_readout`` run fills bank 0 of every partition's log while bank 1 is still frozen. It expects ``LOG_STATUS`` to read both banks frozen with 256 records in bank 0 (0x803), releases bank 0 alone and expects writing to restart there at record 0 (0x002), as *Genil-CMU interface*, section "Occupancy log", requires. Mutant partition 96 reads 0x802.
+
+The two checks add about 0.5 s to the twelve runs.
+
+Not reachable
+~~~~~~~~~~~~~
+
+- **Top 24.** ``u_tap_reset`` releases ``trst_n`` into ``tck``, and its output resets only the two-flop synchronizer of BIST done in the TAP. Without its reset, the second flop still takes the first flop's 0 at the first ``tck`` edge of a reset, so the done synchronizer is cleared one edge later, while ``trst_n`` is still low. A reset lasts at least two ``tck`` cycles. After it the TAP is in Test-Logic-Reset with ``IDCODE`` selected, and ``BIST_STATUS`` can be captured only after an instruction scan, by which time the synchronizer holds the current done level in both versions. Before the first reset the flop differs only in its unknown start value, and no output is judged before reset.
+- **Top 96.** ``write_valid`` follows ``update_valid`` for one cycle into the functional reset, so an update in flight is written to the histogram macro. At the start of BIST the macro's ports already belong to the BIST engine and the write is lost. In a core reset the write reaches the macro, but the same reset clears every word-valid flag, and a word whose flag is clear reads as zero and counts from zero at its next event. BIST writes every word before it reads one. The stray word is therefore never seen.
+- **Top 99.** The read data register is used only in stage 4 of a valid operation, and that operation loaded it from its own stage 3 at the edge before. An extra load happens only at an edge with no operation in stage 3, so the value it loads is used by none and is replaced before the next operation reaches stage 4. What remains is the write data at the bank's pins in cycles without a write.
+
 Scan
 ----
 

@@ -1520,6 +1520,8 @@ module genil_cmu_tb;
       int       edges;
       int       worst = 0;
       bit [9:0] shared_rates [4] = '{10'h041, 10'h0C3, 10'h1A5, 10'h0FF};
+      bit [9:0] pair_rates [4] = '{10'h0C3, 10'h041, 10'h0A5, 10'h063};
+      int       shift = 0;
       start_up();
       for (int i = 0; i < 4; i++) begin
         measure_depth_to_credit(8 * i + 2 * i + 1, (3 * i + 1) % CLASSES, edges);
@@ -1581,6 +1583,31 @@ module genil_cmu_tb;
 
       tr_hold = 1;
       core_cycles(100);
+
+      // one class per queue, at every distance from the queue's pointer
+      // The core is reset first, so that every queue gets three units a cycle and its pointer rests
+      // just past its own class. Each map turns the classes against the queues, so that the next
+      // class of every queue lies d places past its pointer, for d = 0 to 6.
+      pulse_resets(1, 0, 0);
+      wait_release();
+      for (int d = 0; d < CLASSES - 1; d++) begin
+        bit [31:0] map = '0;
+        shift = (shift + 2 * CLASSES - 1 - d) % CLASSES;
+        for (int c = 0; c < CLASSES; c++)
+          map[3*c +: 3] = 3'((c + shift) % CLASSES);
+        for (int p = 0; p < PARTS; p++)
+          reg_write(part_addr(p, 12'h001), map);
+      end
+
+      // two classes on each of queues 4 to 7, at rates below one unit
+      for (int p = 0; p < PARTS; p++) begin
+        bit [31:0] map = '0;
+        for (int c = 0; c < CLASSES; c++)
+          map[3*c +: 3] = 3'(4 + (c + p) % 4);
+        set_rate(p, 0, 0, pair_rates[p]);
+        reg_write(part_addr(p, 12'h001), map);
+      end
+      core_cycles(200);
     endtask
 
     // DECISION TO MESSAGE
@@ -2176,6 +2203,19 @@ module genil_cmu_tb;
           if (rec != 0)
             fail($sformatf("partition %0d bank 0 record %0d past the end reads %016h", p, count, rec));
         end
+      end
+
+      // bank 0 fills behind the full bank 1, and a release of bank 0 alone restarts it at record 0
+      tr_hold = 1;
+      for (int p = 0; p < PARTS; p++)
+        reg_write(part_addr(p, 12'h002), 1);
+      core_cycles(260);
+      for (int p = 0; p < PARTS; p++)
+        reg_write(part_addr(p, 12'h002), 0);
+      for (int p = 0; p < PARTS; p++) begin
+        expect_log_status(p, {20'd0, 9'd256, 3'b011}, "with bank 0 full behind bank 1");
+        reg_write(part_addr(p, 12'h004), 1);
+        expect_log_status(p, 32'h2, "after releasing bank 0 alone");
       end
 
       // weights of every queue index, odd and even, under random depths: levels change the credit
