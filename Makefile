@@ -22,12 +22,20 @@ TOP_DIR := $(FLOW)/$(TOP)
 
 # STAGE SETTINGS
 PLACE_DENSITY ?= 0.7
+
+# BUMPS
+# One grid of bumps over the die, whose height is two partitions and the channel between them.
+# The partition's floorplan keeps its histogram memories between the first and last bump rows.
+BUMP_PITCH := 50.0
+BUMP_PAD := 16.0
+MIDDLE_CHANNEL := 8.64
 VIEW_CORNERS := ss tt ff
 PART_LEF := $(PART_DIR)/$(PARTITION).lef
 part_lib = $(PART_DIR)/$(PARTITION)_$(1).lib
 
 export PNR_HOOKS FLOW_HOME PLATFORM THREADS SYNTH_EFFORT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS \
-  LIBS_SS LIBS_TT LIBS_FF DONT_USE CLOCK_GATE TIE_HIGH TIE_LOW TAP_CELL SITE PLACE_DENSITY
+  LIBS_SS LIBS_TT LIBS_FF DONT_USE CLOCK_GATE TIE_HIGH TIE_LOW TAP_CELL SITE PLACE_DENSITY \
+  BUMP_PITCH BUMP_PAD MIDDLE_CHANNEL
 
 HOLD_MARGIN ?= 10
 PART_SCAN := SCAN_FIRST=0 SCAN_COUNT=16 SCAN_END_LOCKUP=1
@@ -77,7 +85,7 @@ $(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp
 $(PART_DIR)/floorplan.stamp: $(PART_DIR)/synth.v $(PARTITION_SDC) flow/kit.mk flow/common.tcl \
   $(PNR_HOOKS) flow/scan_swap.tcl flow/bands.tcl flow/pdn_partition.tcl flow/partition/floorplan.tcl \
   FORCE
-	$(call stamp)
+	$(call stamp,$(BUMP_PITCH) $(BUMP_PAD) $(MIDDLE_CHANNEL))
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/floorplan.stamp
 	@echo "floorplan: $(PARTITION)"
 	@$(part_env) $(call run_pnr,flow/partition/floorplan.tcl,$(LOGS)/$(PARTITION).floorplan.log)
@@ -145,7 +153,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_SDC) $(PART_LEF) $(call part_lib,ss) flow/kit.mk \
   flow/common.tcl $(PNR_HOOKS) flow/scan_swap.tcl flow/bands.tcl flow/pdn_top.tcl flow/top/floorplan.tcl \
   FORCE
-	$(call stamp)
+	$(call stamp,$(BUMP_PITCH) $(BUMP_PAD) $(MIDDLE_CHANNEL))
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	@echo "floorplan: $(TOP)"
 	@$(top_env) $(call run_pnr,flow/top/floorplan.tcl,$(LOGS)/$(TOP).floorplan.log)
@@ -230,9 +238,10 @@ $(TOP_DIR)/final.clocks: $(TOP_DIR)/final.odb $(PART_DIR)/final.clocks flow/repo
 bumps: $(TOP_DIR)/bumps.toml
 	@cat $<
 $(TOP_DIR)/bumps.toml: $(TOP_DIR)/final.odb flow/bumps.py
-	@python3 flow/bumps.py $(TOP_DIR)/final.def --out $@ > /dev/null
+	@python3 flow/bumps.py $(TOP_DIR)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --out $@ > /dev/null
 power-sources: $(TOP_DIR)/bumps.toml
-	@python3 flow/bumps.py $(TOP_DIR)/final.def --update signoff/$(TOP).toml > /dev/null
+	@python3 flow/bumps.py $(TOP_DIR)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+	  --update signoff/$(TOP).toml > /dev/null
 	@echo "bumps: [power] sources of signoff/$(TOP).toml written from $(TOP_DIR)/final.def"
 partition-sources: $(TOP_DIR)/final.odb $(PART_LEF) flow/landings.py
 	@python3 flow/landings.py $(TOP_DIR)/final.def --lef $(PART_LEF) --update signoff/$(PARTITION).toml
@@ -347,7 +356,8 @@ FLOORPLAN_DIR := build/fpcheck
 floorplan_layers = $(or $(patsubst ROUTING_LAYERS=%,%,$(filter ROUTING_LAYERS=%,$(1))),$(error no ROUTING_LAYERS in $(2)))
 check_floorplan = echo "floorplan check: $(2) $(CHECK_STAGE)" && python3 scripts/check_floorplan.py $(1) \
   $(FLOW)/$(2)/$(CHECK_STAGE).def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(5)) \
-  --routing-layers $(call floorplan_layers,$(3),$(4)) 2>&1 | tee $(FLOORPLAN_DIR)/$(2).$(CHECK_STAGE).txt
+  --routing-layers $(call floorplan_layers,$(3),$(4)) --bump-pitch $(BUMP_PITCH) --bump-pad $(BUMP_PAD) \
+  --middle-channel $(MIDDLE_CHANNEL) 2>&1 | tee $(FLOORPLAN_DIR)/$(2).$(CHECK_STAGE).txt
 
 .PHONY: check-floorplan
 # A failed item passes only while signoff/pending lists it as floorplan-LEVEL-ITEM, and only

@@ -46,3 +46,18 @@ proc block_bands {x_low y_low x_high height} {
 # the three landings nearest a histogram memory carried about half of its current.
 set landing_pitch 1.8
 set landing_phase [dict create VSS 0.216 VDD 1.116]
+
+# BUMP ROWS
+# The die is two partitions high with the middle channel between them, and one grid of bumps
+# is centred on it (flow/bumps.py). In the partition's own coordinates the first bump row lies
+# above its south edge on the south copies, and the last one below its north edge on the north
+# copies. Outside that window a partition's current reaches its bumps only sideways, across the
+# band along the die's edge.
+proc bump_window {part_height} {
+  set pitch $::env(BUMP_PITCH)
+  set die_height [expr {2 * $part_height + $::env(MIDDLE_CHANNEL)}]
+  set rows [expr {int(floor(($die_height - $::env(BUMP_PAD)) / $pitch)) + 1}]
+  set first [expr {($die_height - ($rows - 1) * $pitch) / 2}]
+  set last [expr {$first + ($rows - 1) * $pitch - $part_height - $::env(MIDDLE_CHANNEL)}]
+  return [list $first $last]
+}

@@ -37,7 +37,6 @@ def read_straps(def_path):
     return straps, die, scale
 
 
-PAD_UM = 16.0
 PAD_STEP_UM = 2.0
 
 
@@ -45,12 +44,9 @@ PAD_STEP_UM = 2.0
 # One 50 um grid over the whole block, centred on the die, with VDD and VSS bumps alternating
 # as on a chessboard. Each row and column holds as many sites as leave every pad inside the die.
 # The corner site at the south-west is VDD.
-BUMP_PITCH_UM = 50.0
-
-
-def sites(die, scale):
-    pitch = round(BUMP_PITCH_UM * scale)
-    pad = round(PAD_UM * scale)
+def sites(die, scale, pitch_um, pad_um):
+    pitch = round(pitch_um * scale)
+    pad = round(pad_um * scale)
     columns = (die[0] - pad) // pitch + 1
     rows = (die[1] - pad) // pitch + 1
     x0 = (die[0] - (columns - 1) * pitch) // 2
@@ -65,26 +61,26 @@ def sites(die, scale):
 
 # A bump's pad joins every M9 strap of its rail that lies wholly under it, and each such strap
 # is fed at points 2 um apart along the pad.
-def pad_points(x, y, straps, scale):
-    half = round(PAD_UM / 2 * scale)
-    count = int(PAD_UM / PAD_STEP_UM) + 1
+def pad_points(x, y, straps, scale, pad_um):
+    half = round(pad_um / 2 * scale)
+    count = int(pad_um / PAD_STEP_UM) + 1
     points = []
     for strap_x, width, low, high in straps:
         if abs(strap_x - x) + width / 2 > half:
             continue
         for index in range(count):
-            point_y = y + round((index * PAD_STEP_UM - PAD_UM / 2) * scale)
+            point_y = y + round((index * PAD_STEP_UM - pad_um / 2) * scale)
             if low <= point_y <= high:
                 points.append((strap_x, point_y))
     return points
 
 
-def power_table(points, scale, def_path):
+def power_table(points, scale, def_path, pitch_um, pad_um):
     lines = [
         "[power]",
         f"# Written by 'make power-sources' (flow/bumps.py) from {def_path}:",
-        f"# bumps on one {BUMP_PITCH_UM:g} um grid centred on the die, VDD and VSS alternating, each",
-        f"# feeding its rail's M9 straps under its {PAD_UM:g} um pad at points {PAD_STEP_UM:g} um apart.",
+        f"# bumps on one {pitch_um:g} um grid centred on the die, VDD and VSS alternating, each",
+        f"# feeding its rail's M9 straps under its {pad_um:g} um pad at points {PAD_STEP_UM:g} um apart.",
     ]
     for net in NETS:
         entries = [f'["M9", {px / scale:g}, {py / scale:g}]' for px, py in points[net]]
@@ -114,21 +110,23 @@ def update(config_path, table):
 def main():
     parser = argparse.ArgumentParser(description="Write the top's bumps as sign-off's power sources.")
     parser.add_argument("def_file")
+    parser.add_argument("--pitch", type=float, required=True, help="bump pitch in um")
+    parser.add_argument("--pad", type=float, required=True, help="bump pad width in um")
     parser.add_argument("--out", help="file for the [power] table")
     parser.add_argument("--update", metavar="TOML", help="configuration whose [power] table is replaced")
     args = parser.parse_args()
 
     straps, die, scale = read_straps(args.def_file)
     points = {}
-    for net, places in sites(die, scale).items():
+    for net, places in sites(die, scale, args.pitch, args.pad).items():
         points[net] = []
         for x, y in places:
-            fed = pad_points(x, y, straps[net], scale)
+            fed = pad_points(x, y, straps[net], scale, args.pad)
             if not fed:
                 sys.exit(f"bumps: the {net} bump at ({x / scale:g}, {y / scale:g}) finds no M9 strap of its rail")
             points[net].extend(fed)
         print(f"bumps: {net} {len(places)} bumps, {len(points[net])} feed points", file=sys.stderr)
-    table = power_table(points, scale, args.def_file)
+    table = power_table(points, scale, args.def_file, args.pitch, args.pad)
     if args.out:
         with open(args.out, "w") as stream:
             stream.write(table)

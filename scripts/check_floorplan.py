@@ -15,6 +15,7 @@ SUPPLY_LAYER = {"partition": 6, "top": 9}
 CHAIN_SPREAD_PCT = 2.0
 BAND_SHARE = (0.30, 0.36)              # M6 reserved for the crossbar, about a third
 HISTOGRAM = "fakeregfile_128x64"
+MACRO_GRID = 2.16                      # rows and M4 tracks
 LOG = "fakeram_256x64"
 PARTITION = "cmu_partition"
 TOP_MACROS = {"fakeram7_2048x39": 2, "fakeram_256x128": 1}
@@ -513,7 +514,17 @@ def port_of_macro(name):
     return int(match[1]) if match else None
 
 
-def check_histograms(report, design, sizes):
+# The die is two partitions high with the middle channel between them, under one grid of bumps
+# centred on it. Returns the first bump row above a south copy's edge and the last one below a
+# north copy's edge, in the partition's coordinates.
+def bump_window(part_height, pitch, pad, middle_channel):
+    die_height = 2 * part_height + middle_channel
+    rows = math.floor((die_height - pad) / pitch) + 1
+    first = (die_height - (rows - 1) * pitch) / 2
+    return first, first + (rows - 1) * pitch - part_height - middle_channel
+
+
+def check_histograms(report, design, sizes, bumps):
     components, die = design["components"], design["die"]
     histograms = sorted((name for name, component in components.items() if component["master"] == HISTOGRAM))
     logs = [name for name, component in components.items() if component["master"] == LOG]
@@ -539,7 +550,14 @@ def check_histograms(report, design, sizes):
         alternate = all(column_of[first] != column_of[second] for first, second in zip(by_height, by_height[1:]))
         report.item("macro_stagger", alternate, "histogram macros alternate between the columns from south to north" if alternate
                     else "two neighbouring histogram macros stand in one column")
-    band = (die[3] - die[1]) / 8
+    # The columns stand between the first and last bump rows, which takes the end macros further
+    # than a band from their ports. The bound is the larger of one band and the distance from an
+    # end band's middle to the nearest centre within that window, plus one step of the macro grid.
+    height = die[3] - die[1]
+    band = height / 8
+    macro_height = sizes[HISTOGRAM][1]
+    window_low, window_high = bump_window(height, *bumps)
+    reach = max(band, window_low + macro_height / 2 - band / 2, height - band / 2 - (window_high - macro_height / 2)) + MACRO_GRID
     far = []
     for name in histograms:
         port = port_of_macro(name)
@@ -547,9 +565,10 @@ def check_histograms(report, design, sizes):
         offset = (y_low + y_high) / 2 - (die[1] + (port + 0.5) * band) if port is not None else None
         if port is None or not 0 <= port < 8:
             far.append(f"{name} serves no port 0 to 7")
-        elif abs(offset) > band + 1e-3:
+        elif abs(offset) > reach + 1e-3:
             far.append(f"{name} {offset:+.1f} um from the middle of port {port}'s band")
-    report.item("macro_ports", not far, f"{len(far)} histogram macros more than one port band ({band:.1f} um) from their port"
+    report.item("macro_ports", not far, f"{len(far)} histogram macros more than {reach:.1f} um from the middle of their port's band "
+                f"(one band of {band:.1f} um, or the way into the bump rows' window from {window_low:.2f} to {window_high:.2f} um, and a grid step)"
                 + (f", such as {far[0]}" if far else ""))
     width = die[2] - die[0]
     inner = [name for name in logs if box(components[name], sizes)[0] >= die[0] + width / 2]
@@ -775,6 +794,9 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0, help="the flow's macro halo in um (default 2)")
     parser.add_argument("--utilization", type=float, default=62.0, help="planned partition utilization in percent (default 62)")
     parser.add_argument("--tolerance", type=float, default=5.0, help="allowed distance from it in points (default 5)")
+    parser.add_argument("--bump-pitch", type=float, help="the top's bump pitch in um (partition level)")
+    parser.add_argument("--bump-pad", type=float, help="the top's bump pad width in um (partition level)")
+    parser.add_argument("--middle-channel", type=float, help="the channel between the top's partitions in um (partition level)")
     args = parser.parse_args()
 
     report = Report()
@@ -792,7 +814,10 @@ def main():
         if args.level == "partition":
             check_utilization(report, design, sizes, classes, args.utilization, args.tolerance)
             check_partition_pins(report, design)
-            check_histograms(report, design, sizes)
+            bumps = (args.bump_pitch, args.bump_pad, args.middle_channel)
+            if None in bumps:
+                raise Unreadable("the partition's check needs --bump-pitch, --bump-pad and --middle-channel")
+            check_histograms(report, design, sizes, bumps)
             die = design["die"]
             share = band_share(design["blockages"], *die)
             report.item("m6_bands", BAND_SHARE[0] <= share <= BAND_SHARE[1],

@@ -34,7 +34,8 @@ expect 1 "FAIL vt: cannot read" python3 scripts/count_vt.py $cases/vt_absent.v
 
 # PARTITION FLOORPLAN
 # The reduced partition holds its macros and chains but few cells, so it is held to its own utilization.
-partition() { python3 scripts/check_floorplan.py partition "$@" "${lefs[@]}" --routing-layers M2-M6; }
+partition() { python3 scripts/check_floorplan.py partition "$@" "${lefs[@]}" --routing-layers M2-M6 \
+  --bump-pitch 50 --bump-pad 16 --middle-channel 8.64; }
 expect 0 "PASS floorplan partition" partition $cases/floorplan_partition_reduced.def --utilization 14
 expect 1 "FAIL utilization" partition $cases/floorplan_partition_reduced.def
 expect 1 "FAIL pin_sides" partition $cases/floorplan_partition_pin_side.def --utilization 14
@@ -53,8 +54,15 @@ expect 1 "FAIL routing_layers" python3 scripts/check_floorplan.py partition $cas
 # The small hand-made cases below hold only what their rule needs, so they fail other items too.
 expect 1 "FAIL macro_orientation: 1 histogram macros off their column's orientation (outer N, that is R0, pins west; inner FN, that is MY, pins east), such as g_port_2__u_port.u_histogram.u_ram.u_macro FN in the outer column" \
   partition $cases/floorplan_partition_outer_mirrored.def --utilization 14
-expect 1 "FAIL macro_ports: 2 histogram macros more than one port band (26.2 um) from their port, such as g_port_0__u_port.u_histogram.u_ram.u_macro +157.0 um" \
+expect 1 "FAIL macro_ports: 2 histogram macros more than 28.4 um from the middle of their port's band (one band of 26.2 um, or the way into the bump rows' window from 14.32 to 195.68 um, and a grid step), such as g_port_0__u_port.u_histogram.u_ram.u_macro +157.0 um" \
   partition $cases/floorplan_partition_port_far.def --utilization 14
+# Port 0's macro 29.6 um from its band's middle: on this 210 um case the window leaves the end
+# macros within a band, so only the band and a grid step allow for it.
+expect 1 "FAIL macro_ports: 1 histogram macros more than 28.4 um from the middle of their port's band (one band of 26.2 um, or the way into the bump rows' window from 14.32 to 195.68 um, and a grid step), such as g_port_0__u_port.u_histogram.u_ram.u_macro +29.6 um" \
+  partition $cases/floorplan_partition_port_window.def --utilization 14
+# Without the bump grid the window, and with it the bound, is unknown.
+expect 1 "FAIL floorplan: the partition's check needs --bump-pitch" python3 scripts/check_floorplan.py partition \
+  $cases/floorplan_partition_reduced.def "${lefs[@]}" --routing-layers M2-M6 --utilization 14
 expect 1 "FAIL supply_pins: 2 supply pins (VDD, VSS), wanted for power and ground on M6; VDD has shapes on M5 only" \
   partition $cases/floorplan_partition_supply_layer.def --utilization 14
 expect 1 "FAIL chain_count: 1 chains of this level from scan_in to scan_out (16 planned, 0 to 15), 0 through partitions; scan_in[0]: scan_out[1]" \

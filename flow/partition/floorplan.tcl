@@ -48,18 +48,30 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # HISTOGRAM MACROS
 # One macro for each port, taken in the order of their names, which follows the port. Even ports
-# stand in the outer column and odd ports in the inner one, each centred on its port band as far
-# as the core and its neighbours in the column allow. Each channel west of a column is wide
+# stand in the outer column and odd ports in the inner one. Each channel west of a column is wide
 # enough that its rows, less the halo, keep the 14 um that a tap needs.
 #
 # The outer column's pins face west to its histogram logic. The inner column is mirrored, so
 # that its pins face east into the middle of the block. Facing west, its pins shared the
 # channel's edge with every wire that climbs to M6 to cross the column, and the router left
 # over a thousand violations along that edge.
+#
+# The memories draw most of the partition's current. Placed at the die's north or south edge,
+# beyond the first or last bump row, a memory's current reached its bumps only sideways through
+# the top's M8 and M9, and set the top's worst drop. The outer column, which stands in the die's
+# corners, therefore starts on the first step of the macro grid above the first bump row
+# (bump_window), with its macros 3 um apart, too little for a row, so that only wires pass
+# between them. It ends a micron past the last bump row. The inner column keeps about 9.6 um
+# between its macros, because the wires that cross the block pass between them: with 3 um or
+# 7.4 um there, global routing detoured them around the column and missed setup by 140 ps and
+# 37 ps. Its last macro stands one grid step below the outer column's, so that the columns
+# alternate from south to north, and the inner column reaches into the south band instead.
 set halo 2.0
 set port_band [expr {$core_height / 8}]
 set outer_channel 16.416
 set column_gap 18.144
+set outer_gap 3.0
+set inner_gap 9.0
 
 set histograms {}
 set logs {}
@@ -79,32 +91,30 @@ set histogram_master [$db findMaster fakeregfile_128x64]
 set macro_width [expr {double([$histogram_master getWidth]) / $dbu}]
 set macro_height [expr {double([$histogram_master getHeight]) / $dbu}]
 set columns [list $outer_channel [expr {ceil(($outer_channel + $macro_width + $column_gap) / 0.432) * 0.432}]]
-set spacing [expr {2 * $halo}]
-set port 0
-foreach name $histograms {
-  set wanted($port) [expr {($port + 0.5) * $port_band - $macro_height / 2}]
-  incr port
+lassign [bump_window $core_height] window_low window_high
+set column_pitch {}
+foreach gap [list $outer_gap $inner_gap] {
+  lappend column_pitch [expr {ceil(($macro_height + $gap) / 2.16) * 2.16}]
 }
+lassign $column_pitch outer_pitch inner_pitch
+set outer_y [expr {ceil($window_low / 2.16 - 1e-6) * 2.16}]
+set inner_y [expr {floor(($outer_y + 3 * $outer_pitch - 3 * $inner_pitch) / 2.16 - 1e-6) * 2.16}]
+set column_y [list $outer_y $inner_y]
 foreach column {0 1} {
-  set ports {}
-  for {set port $column} {$port < 8} {incr port 2} {
-    lappend ports $port
+  set low [lindex $column_y $column]
+  set high [expr {$low + 3 * [lindex $column_pitch $column] + $macro_height}]
+  if {$low < 0 || $high > $core_height} {
+    error "floorplan: a histogram column from $low to $high um leaves the core"
   }
-  set floor 0.0
-  foreach port $ports {
-    set macro_y($port) [expr {ceil(max($wanted($port), $floor) / 2.16) * 2.16}]
-    set floor [expr {$macro_y($port) + $macro_height + $spacing}]
-  }
-  set ceiling [expr {floor(($core_height - $macro_height) / 2.16) * 2.16}]
-  foreach port [lreverse $ports] {
-    set macro_y($port) [expr {min($macro_y($port), $ceiling)}]
-    set ceiling [expr {floor(($macro_y($port) - $macro_height - $spacing) / 2.16) * 2.16}]
-  }
+  puts [format "histogram column %d: %.2f to %.2f um, bump rows at %.2f and %.2f um" \
+    $column $low $high $window_low $window_high]
 }
 set port 0
 foreach name $histograms {
-  place_macro -macro_name $name -location [list [lindex $columns [expr {$port % 2}]] $macro_y($port)] \
-    -orientation [expr {$port % 2 ? "MY" : "R0"}]
+  set column [expr {$port % 2}]
+  set y [expr {[lindex $column_y $column] + ($port / 2) * [lindex $column_pitch $column]}]
+  place_macro -macro_name $name -location [list [lindex $columns $column] $y] \
+    -orientation [expr {$column ? "MY" : "R0"}]
   incr port
 }
 

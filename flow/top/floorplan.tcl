@@ -61,7 +61,7 @@ set utilization 0.62
 set tree_and_repair 0.15
 set strip 6.048
 set channel 10.368
-set middle_channel 8.64
+set middle_channel $::env(MIDDLE_CHANNEL)
 set logic_channel 16.416
 set halo 2.0
 
