@@ -1,7 +1,7 @@
 Genil-CMU design review
 =======================
 
-The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review. Rows P1 to P5 come from a review of the power budget against the measured grids after the first full pass, and rows B1 to B3 from a review of that budget against the closure run.
+The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review. Rows P1 to P5 come from a review of the power budget against the measured grids after the first full pass, rows B1 to B3 from a review of that budget against the closure run, and rows C1 to C4 from a review of the worst places of the release run of 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -132,5 +132,25 @@ The plan was reviewed against the requirements before any RTL was written. Concr
      - medium
      - ``make ir-share`` reports the top's worst drop over each partition apart from the spine's, from the landing-current analysis, and the plan's estimate is redone with the current over a partition.
      - release run, ``build/ir/share.txt``
+   * - C1
+     - The floorplan centred each histogram memory on its port band, so the column packing put port 0's macro on the core's bottom edge and port 7's on its top edge. Placed four times, the outer column's end macros stood in the die's corners, in the 28 um bands beyond the first and last bump rows, where the top read 1.84% (VSS, ``u_part0``) and 1.54% (VDD, ``u_part3``) against 1.4%.
+     - high
+     - The outer column stands between the bump rows (28.08 to 171.84 um, the window being 28.04 to 170.68 um), its macros 3 um apart. The inner column keeps 9.6 um gaps for the wires that cross it and reaches 21.6 um into the south band. The window is derived from the bump pitch and pad, the middle channel and the partition's height, and the floorplan check bounds each macro's distance from its port band by it (34.6 um). The top's worst places moved to the middle of the columns and stay near 1.5%, since four memories 3 um apart draw about 56 mA a rail over an 8.4 um strip. The item stays open.
+     - run record *Histogram columns between the bump rows*, release run of 1.1
+   * - C2
+     - Giving the far rail two of every three M8 and M9 straps in the corner bands takes straps from the other rail, which is short there too wherever the memories do not stand next to the corner bump.
+     - medium
+     - Built and measured with the column floorplans, not kept. On the kept floorplan it raised the south VDD from 1.53% to 1.86%, since the inner column's south end sits under a VSS bump, and on the release layout it raised the north VSS from 1.67% to 2.05%. An earlier probe that moved whole M8 straps left the old rail's 0.04 um pin boxes at the die's east and west edges unconnected, since the power grid generator gives every strap that reaches the die edge a pin box on the net's terminal. The script that was measured moved those with the strap.
+     - run record *Histogram columns between the bump rows*
+   * - C3
+     - More M6 straps over the memories would add M5-to-M6 vias at the partition's worst place, but cost 34 to 43 ps at global route in earlier runs, where the wires that cross the columns climb to M6.
+     - low
+     - Left out. The partition reads 0.59% against 0.9%, and no failing figure depends on it.
+     - release run of 1.1
+   * - C4
+     - Moving every histogram memory, the end ones by 28 um, could cost setup, as an earlier column move of 7.8 um took global route from -1.7 to -17.4 ps.
+     - high
+     - Each floorplan was judged at global route before its drop counted. The kept one reads -18.5 ps there and +6.2 ps routed in the partition, and flat timing across the hierarchy reads +6.2 ps setup and +8.0 ps hold. Every floorplan that moved the inner column east failed global route by 260 to 350 ps.
+     - run record *Histogram columns between the bump rows*, ``make flat-timing``
 
 The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split could not be checked by reading, because the technology LEF has no layer resistance. It was checked on the first power grids and revised (P1 to P5, B1 to B3).

@@ -251,7 +251,7 @@ Partition layout
 The partition is drawn as placed on the west, with the long edges vertical:
 
 - Port buses are on the west (outer) long edge, local port 0 at the south end, about 26 um a port. The 648 port pins use about 15% of the M4 tracks of a 210 um edge.
-- Eight 33.6 um histogram macros need 269 um and do not fit in one 210 um column (R10). They stand in two staggered columns of four, at a pitch of two port bands, each macro within about one band of its port. The outer column's pins (all on the macro's left edge, M4) face the histogram logic in the channel to its west. The inner column is mirrored, so its pins face east to the logic between the columns. With its pins facing west that column's pin edge met the back of the outer column's logic and routed with over 1,100 violations (run record *Inner histogram column and its pins*).
+- Eight 33.6 um histogram macros need 269 um and do not fit in one 210 um column (R10). They stand in two staggered columns of four. The outer column lies between the first and last bump rows (see *Corner bands* under Power), and the inner column keeps about 9.6 um between its macros for the wires that cross it, so each macro stands within 34.6 um of the middle of its port's band. The outer column's pins (all on the macro's left edge, M4) face the histogram logic in the channel to its west. The inner column is mirrored, so its pins face east to the logic between the columns. With its pins facing west that column's pin edge met the back of the outer column's logic and routed with over 1,100 violations (run record *Inner histogram column and its pins*).
 - The estimators and pacers fill the middle. The two log SRAMs and the register block are near the inner edge.
 - The east (inner) long edge carries the summaries, global level, register bus, BIST and test signals, with the clock at its middle.
 
@@ -371,6 +371,13 @@ We estimate the spread from a bump as a disc of the area that it serves (radius 
     dV = I Rs / (2 pi) x [ln(R / r0) - (R^2 - r0^2) / (2 R^2)] = 37 mA x 1.2 ohm / (2 pi) x 1.12 = 7.9 mV, or 1.13%.
 
 M7 lowers the upright sheet resistance to about 0.58 ohm/sq a rail, which gives about 0.83 ohm/sq for both directions together and 5.5 mV (0.78%). The histogram columns draw about 2.5 times the partition's mean density, and the bands along the die's north and south edges lie 28 um beyond the last bump rows, so the drop there is higher than this estimate.
+
+Corner bands
+~~~~~~~~~~~~
+
+The die is two partitions and the 8.64 um middle channel high, 406.08 um. With every 16 um pad inside the die, (406.08 - 16) / 50 rounded down plus one gives 8 rows of bumps, and the grid is centred, so the first row lies at (406.08 - 7 x 50) / 2 = 28.04 um and the last at 378.04 um. Along the north and south edges a band 28.04 um deep has no bump above it. Across the 336.528 um width 7 columns fit, the first at 18.264 um. The south-west site is VDD and the rails alternate, so both south corner sites are VDD and both north corner sites, in row 7, are VSS. In a corner band the far rail, whose nearest bump stands a column along the edge or a row further in, is therefore VSS at the south corners and VDD at the north corners.
+
+In the partition's own coordinates a south copy has the first bump row at 28.04 um, and a north copy, placed at 198.72 + 8.64 = 207.36 um, has the last row at 378.04 - 207.36 = 170.68 um. A histogram macro between those heights stands between bump rows on every copy. The window is 142.64 um. Four 33.6 um macros 3 um apart on the 2.16 um macro grid take 143.76 um, so the outer column, which stands in the die's corners, starts at 28.08 um and ends 1.16 um past the window. The inner column crosses the wires that run from the port edge into the block, and with 3 um or 7.4 um between its macros global routing detoured them and missed setup by 140 ps and 37 ps. It keeps 9.6 um gaps (163.2 um in all) and ends one grid step below the outer column, so the columns still alternate, and it reaches 21.6 um into the south band. The floorplan script derives the window from ``BUMP_PITCH``, ``BUMP_PAD`` and ``MIDDLE_CHANNEL`` and the partition's height, and the floorplan check bounds each macro's distance from its port band by the same window.
 
 Partition grid
 ~~~~~~~~~~~~~~

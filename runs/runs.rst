@@ -442,3 +442,23 @@ command writes them with ``--record``.
      - -
      - 3,845 (M4.W.3, sampled)
      - 2,754 um2, 75.1 %
+   * - :doc:`ir_03_histogram_columns`, both histogram columns 3 um apart between the bump rows (not kept)
+     - 2026-12-26
+     - cmu_partition
+     - global route
+     - -141.5 ps (flow, SS)
+     - -5,217 ps
+     - +8.8 ps (flow, FF)
+     - 0
+     - -
+     - 10,350 um2, 61.3 %
+   * - :doc:`ir_03_histogram_columns`, outer column between the bump rows, inner with 9.6 um gaps, commit a57813e (top's landing drop 1.47% / 1.38%)
+     - 2026-12-26
+     - cmu_partition
+     - route
+     - +6.2 ps (flow, SS)
+     - 0
+     - +10.4 ps (flow, FF)
+     - 0
+     - 0 (router)
+     - 10,488 um2, 61.9 %
