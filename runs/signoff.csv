@@ -8,18 +8,18 @@ cmu_partition,bench_depth_to_credit_cycles,9
 cmu_partition,bench_events_per_cycle,32
 cmu_partition,bench_traffic_end_ns,11186
 cmu_partition,bench_traffic_start_ns,4087
-cmu_partition,cell_area_um2,10413.2
+cmu_partition,cell_area_um2,10510.6
 cmu_partition,core_area_um2,22835.3
 cmu_partition,die_area_um2,22835.3
 cmu_partition,excepted_endpoints,48
 cmu_partition,exceptions,9
-cmu_partition,hold_slack_ns,0.009613
+cmu_partition,hold_slack_ns,0.010037
 cmu_partition,period_ns,0.709
-cmu_partition,power_mw,119.004
-cmu_partition,setup_slack_ns,0.005302
+cmu_partition,power_mw,118.716
+cmu_partition,setup_slack_ns,0.008261
 cmu_partition,synth_cells,61292
 cmu_partition,timed_endpoints,70794
-cmu_partition,wire_length_um,598391
+cmu_partition,wire_length_um,595225
 genil_cmu,bench_bist_all_end_ns,11505
 genil_cmu,bench_bist_all_start_ns,10664
 genil_cmu,bench_bist_end_ns,25373
