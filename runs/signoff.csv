@@ -29,16 +29,16 @@ genil_cmu,bench_depth_to_credit_cycles,9
 genil_cmu,bench_events_per_cycle,32
 genil_cmu,bench_traffic_end_ns,11186
 genil_cmu,bench_traffic_start_ns,4087
-genil_cmu,cell_area_um2,2754.03
+genil_cmu,cell_area_um2,2724
 genil_cmu,core_area_um2,136657
 genil_cmu,die_area_um2,136657
-genil_cmu,excepted_endpoints,2024
+genil_cmu,excepted_endpoints,2032
 genil_cmu,exceptions,31
-genil_cmu,hold_slack_ns,0.009192
+genil_cmu,hold_slack_ns,0.006741
 genil_cmu,max_delays_ns,34.709
 genil_cmu,period_ns,0.709
-genil_cmu,power_mw,507.555
-genil_cmu,setup_slack_ns,0.030823
+genil_cmu,power_mw,506.018
+genil_cmu,setup_slack_ns,0.042194
 genil_cmu,synth_cells,10883
-genil_cmu,timed_endpoints,46734
-genil_cmu,wire_length_um,254253
+genil_cmu,timed_endpoints,46740
+genil_cmu,wire_length_um,247294
