@@ -170,7 +170,7 @@ Supply
 
 The supply pins are the M9 straps: 2.0 um wide, VDD and VSS alternating every 3 um, centred on the die. The block expects bumps on one 50 um grid centred on it, 7 columns from x = 18.264 um and 8 rows from y = 28.04 um, VDD and VSS alternating as on a chessboard with VDD at the south-west site (28 of each). Each bump pad of 16 um joins the M9 straps of its rail under it. The supply is the kit's nominal 0.7 V, signed off at 0.63 V for setup and 0.77 V for hold.
 
-Static drop is budgeted at 0.9% inside a partition, from the places where the top's M7 lands on its M6 supply straps, and 1.4% in the top from the bumps to those places, with 0.1% held in reserve. The two add at a partition cell. The top's M7 lands on every partition strap every 1.8 um a rail, at places fixed in the partition's coordinates (``flow/bands.tcl``). The partition's own analysis is fed at those landings and gives the current through each, and the top's share is measured with each landing drawing that current (``make ir-landings``), since the sign-off command's analysis of the top ties all pins of a partition to one node. In the release run (commit c3c9261, BIST with all engines running, 119.0 mW a partition and 507.6 mW in all) the partition read 0.58% (VDD) and 0.59% (VSS), and the top 1.54% and 1.84% with the partitions drawn at their landings, worst along the die's south edge over ``u_part0``. The worst partition cell sees 2.25% of both levels together, within the 2.4% of the whole budget, while the top's own share of 1.4% is not met. The IR analysis treats the bumps as ideal sources, so any drop in the package and in the bumps themselves is outside the budget of the block.
+Static drop is budgeted at 0.9% inside a partition, from the places where the top's M7 lands on its M6 supply straps, and 1.4% in the top from the bumps to those places, with 0.1% held in reserve. The two add at a partition cell. The top's M7 lands on every partition strap every 1.8 um a rail, at places fixed in the partition's coordinates (``flow/bands.tcl``). The partition's own analysis is fed at those landings and gives the current through each, and the top's share is measured with each landing drawing that current (``make ir-landings``), since the sign-off command's analysis of the top ties all pins of a partition to one node. In the release run of 1.1 (commit a57813e, BIST with all engines running, 118.7 mW a partition and 506.0 mW in all) the partition read 0.57% (VDD) and 0.59% (VSS). With the partitions drawn at their landings the top read 1.47% (VDD) and 1.38% (VSS) at worst, 1.09% and 1.30% over the spine, and over ``u_part0`` to ``u_part3`` 1.47%, 1.42%, 1.44% and 1.44% on VDD and 1.38%, 1.36%, 1.35% and 1.33% on VSS. The worst VDD lies above the inner histogram column's south end in ``u_part0``, and on the other copies above the middle of the outer column. The worst partition cell sees 1.96% of both levels together (2.06% with the reserve, 2.58% at 1.25 times the power), within the whole budget of 2.4% and the specification's 3%, while the top's own share of 1.4% is missed by 0.07% on VDD. The IR analysis treats the bumps as ideal sources, so any drop in the package and in the bumps themselves is outside the budget of the block.
 
 Hand-off views
 --------------

@@ -323,7 +323,7 @@ Current map
 
 The sign-off command's drop analysis of the top joins every supply pin shape of a partition to one node, so a partition's current goes wherever the top's grid is strongest, and the top's figure says little about the drop above the partitions. We therefore hold the top's share with our own analysis (``make ir-landings``). The partition's own run, fed at the landings, gives the current through each landing, and the landings above the histogram memories carry up to seven times the mean. The top is then analysed again by the same solver, with the partitions taken out and each landing of each copy drawing its current. ``make ir-share`` holds the partition's run, this analysis and the sum of the partition's drop and the top's drop over the partitions, with the reserve, to the budget.
 
-The release run (commit c3c9261) read:
+The release run of 1.1 (commit a57813e) read:
 
 .. list-table::
    :header-rows: 1
@@ -333,31 +333,31 @@ The release run (commit c3c9261) read:
      - VSS
      - share
    * - partition, its own run fed at the landings
-     - 0.58%
+     - 0.57%
      - 0.59%
      - 0.9%
    * - top, sign-off command (each partition tied to one node)
-     - 1.06%
-     - 1.08%
+     - 0.94%
+     - 0.92%
      - 1.4%
    * - top, each partition drawn at its landings, worst
-     - 1.54%
-     - 1.84%
+     - 1.47%
+     - 1.38%
      - 1.4%
    * - the same over the spine alone
-     - 1.29%
-     - 1.59%
-     -
+     - 1.09%
+     - 1.30%
+     - -
    * - the same over ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
-     - 1.25, 1.48, 1.23, 1.54%
-     - 1.84, 1.49, 1.75, 1.52%
-     -
+     - 1.47, 1.42, 1.44, 1.44%
+     - 1.38, 1.36, 1.35, 1.33%
+     - -
    * - worst partition cell, its own drop and the top's at the landings around it
-     - 1.82%
-     - 2.25%
+     - 1.96%
+     - 1.90%
      - 2.3%, with the reserve 2.4%
 
-The partition meets its share. The top does not: its drop over the partitions stands in the bands along the die's north and south edges, 28 um beyond the first and last bump rows, above the histogram columns. Every partition cell still sees at most 2.35% with the reserve, or 2.93% at 1.25 times the power, within the specification's 3%, but the sum of the two worst places is 2.53%.
+The partition meets its share, and the top misses its own on VDD by 0.07%. In release 1.0 the top's worst places stood in the bands along the die's north and south edges, beyond the first and last bump rows, above the ends of the histogram columns (1.84% on VSS, 1.54% on VDD). With the outer column between the bump rows (*Corner bands*) they stand over the columns themselves: four memories a few microns apart draw about 56 mA a rail over an 8.4 um strip, and the top's mesh drops about 1.4 to 1.5% under it wherever it stands. Every partition cell sees at most 2.06% with the reserve, or 2.58% at 1.25 times the power, within the specification's 3%.
 
 Top grid
 ~~~~~~~~
@@ -392,7 +392,7 @@ Timing
 - Top-level figures taken with the partition abstract and its timing model are estimates until flat timing with the extracted parasitics of both levels confirms them.
 - SLVT cells are at most 35% of the cells of each level, and LVT is free. The flow counts the share after each stage.
 - Full clock gating uses ``ICGx1`` wrappers, whose test enable is ``scan_en``.
-- The release run (commit c3c9261) closed setup at +5.3 ps and hold at +9.6 ps in the partition and +30.8 ps and +9.2 ps at the top, and flat timing across the hierarchy at +0.8 ps setup and +9.4 ps hold, with the crossings at +20.6 and +21.3 ps.
+- The release run of 1.1 (commit a57813e) closed setup at +8.3 ps and hold at +10.0 ps in the partition and +42.2 ps and +6.7 ps at the top, and flat timing across the hierarchy at +6.2 ps setup and +8.0 ps hold, with the crossings at +26.9 and +12.4 ps.
 
 Top port budgets are input and output delays against the mean clock arrival, with minimum delay 0, a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load:
 
