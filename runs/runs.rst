@@ -462,3 +462,23 @@ command writes them with ``--record``.
      - 0
      - 0 (router)
      - 10,488 um2, 61.9 %
+   * - :doc:`signoff_04_release_1_1`, commit a57813e
+     - 2026-12-26
+     - cmu_partition
+     - sign-off
+     - +8.3 ps (sign-off, SS)
+     - 0
+     - +10.0 ps (sign-off, FF)
+     - -
+     - 0
+     - 10,511 um2, 62.7 %
+   * - :doc:`signoff_04_release_1_1`, commit a57813e
+     - 2026-12-26
+     - genil_cmu
+     - sign-off
+     - +42.2 ps (sign-off, SS)
+     - 0
+     - +6.7 ps (sign-off, FF)
+     - -
+     - 3,870 (M4.W.3, sampled)
+     - 2,724 um2, 75.1 %
