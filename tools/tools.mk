@@ -38,11 +38,11 @@ comma := ,
 space := $(subst ,, )
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))
 
-# $(1) is the top, $(2) the check's folder and $(3) the black boxes. The scan outputs are
-# left out, because the RTL has no chains.
+# $(1) is the top, $(2) the check's folder, $(3) the black boxes and $(4) the RTL files. The scan
+# outputs are left out, because the RTL has no chains.
 run_ref = $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
   $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out --findings $(2)/ref.findings \
-  -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+  -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
 
 # $(1) is the check's folder, $(2) the top, $(3) its clocks and $(4) on or off for the control rule.
 equiv_job = sed -e 's/@TOP@/$(2)/' -e "s|@LIBS@|$(call quoted_list,$(LIBS_SS) $(MACRO_LIBS))|" \
