@@ -19,6 +19,14 @@ FLOW := build/flow
 LOGS := $(FLOW)/logs
 PART_DIR := $(FLOW)/$(PARTITION)
 TOP_DIR := $(FLOW)/$(TOP)
+ECO_DIR := $(FLOW)/$(TOP)_eco
+
+# CHECKED LAYOUT
+# The own checks read the top's flow, or in a release run the ECO's top with its RTL.
+CHECK_TOP_DIR ?= $(TOP_DIR)
+CHECK_RTL_FILES ?= $(RTL_FILES)
+TOP_CONFIG ?= signoff/$(TOP).toml
+TOP_RUN ?= build/signoff/$(TOP)
 
 # STAGE SETTINGS
 PLACE_DENSITY ?= 0.7
@@ -203,14 +211,98 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PART_DIR)/final.gds flow/def2gds.py
 	@echo "stream: $(TOP)"
 	@$(call run_gds,$(TOP_DIR)/final.def,$(TOP_GDS_LEFS),$@,$(PART_DIR)/final.gds,$(LOGS)/$(TOP).gds.log)
 
+# ECO
+# Release 1.2 changes the register crossing. The changes to the RTL and the testbench are patches
+# in eco/, applied to a copy, so that the frozen sources still build release 1.1. The patched top
+# is synthesized, each register input whose function changed is traced in the released top's
+# routed netlist, and the difference is applied to its final database as a list of steps.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC := build/eco/src
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CHANGES := $(ECO_DIR)/changes.txt
+eco_env = $(top_env) STAGE_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.chains $(ECO_DIR)/final.clocks
+
+$(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv tb/*.sh tb/cells/*.v) FORCE
+	$(call stamp)
+$(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
+	@echo "eco: patching a copy of rtl/ and tb/"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+$(ECO_SRC)/rtl/%: $(ECO_SRC)/patched ;
+$(ECO_SRC)/tb/%: $(ECO_SRC)/patched ;
+
+$(ECO_DIR)/synth.stamp: $(ECO_RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) flow/kit.mk FORCE
+	$(call stamp,$(SYNTH_EFFORT) $(DONT_USE) $(CLOCK_GATE))
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	@echo "synthesis: $(TOP) with the patched RTL"
+	@$(eco_env) $(call run_synth,$(SYNTH_SCRIPT),$(LOGS)/$(TOP)_eco.synth.log)
+
+# Scan is held off as in the equivalence check, since the synthesized netlist has no chains.
+$(ECO_DIR)/changes.stamp: $(ECO_DIR)/synth.v $(TOP_DIR)/final.odb $(call part_lib,ss) flow/top/eco_change.py FORCE
+	$(call stamp)
+$(ECO_CHANGES): $(ECO_DIR)/changes.stamp
+	@python3 flow/top/eco_change.py --routed $(TOP_DIR)/final.v --def $(TOP_DIR)/final.def \
+	  --synth $(ECO_DIR)/synth.v --liberty $(LIBS_SS) $(MACRO_LIBS) $(call part_lib,ss) \
+	  --hold scan_en=0 test_mode=0 --out $@
+
+$(ECO_DIR)/final.stamp: $(ECO_CHANGES) $(TOP_DIR)/final.odb $(TOP_SDC) flow/common.tcl $(PNR_HOOKS) \
+  flow/top/eco_apply.tcl FORCE
+	$(call stamp)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
+	@echo "ECO: $(TOP), from $(TOP_DIR)/final.odb"
+	@$(eco_env) ECO_START=$(TOP_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) \
+	  $(call run_pnr,flow/top/eco_apply.tcl,$(LOGS)/$(TOP)_eco.log)
+	@grep -E '^(eco_|setup_|hold_|router_|wiring_)' $(ECO_DIR)/final.summary | cut -c1-160
+$(addprefix $(ECO_DIR)/,route.odb route.def final.def final.v final.spef): $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(PART_DIR)/final.gds flow/def2gds.py
+	@echo "stream: $(TOP) after the ECO"
+	@$(call run_gds,$(ECO_DIR)/final.def,$(TOP_GDS_LEFS),$@,$(PART_DIR)/final.gds,$(LOGS)/$(TOP)_eco.gds.log)
+$(ECO_DIR)/final.chains: $(ECO_DIR)/final.odb flow/report_chains.tcl flow/scan_chains.tcl
+	@$(eco_env) STAGE=final $(call run_pnr,flow/report_chains.tcl,$(LOGS)/$(TOP)_eco.chains.log)
+	@tail -n 7 $@
+$(ECO_DIR)/final.clocks: $(ECO_DIR)/final.odb $(PART_DIR)/final.clocks flow/report_clocks.tcl \
+  constraints/$(TOP)_func.sdc
+	@$(eco_env) STAGE=final MODE_SDC=constraints/$(TOP)_func.sdc BLOCK_CLOCKS=$(PART_DIR)/final.clocks \
+	  $(call run_pnr,flow/report_clocks.tcl,$(LOGS)/$(TOP)_eco.clocks.log)
+	@cat $@
+
+# The ECO's testbench runs its new test against the frozen RTL, which must fail it with an access
+# executed twice.
+ECO_FROZEN := build/eco/frozen
+.PHONY: eco-test-frozen equiv-eco
+eco-test-frozen: $(ECO_SRC)/patched
+	@rm -rf $(ECO_FROZEN) && mkdir -p $(ECO_FROZEN)
+	@ln -s $(abspath rtl) $(ECO_FROZEN)/rtl
+	@cp -r $(ECO_SRC)/tb $(ECO_FROZEN)/tb
+	@echo "eco: the patched testbench's access_once against the frozen RTL, which must fail"
+	@if $(ECO_FROZEN)/tb/run.sh access_once > $(ECO_FROZEN)/run.log 2>&1; then \
+	  echo "the frozen RTL passed access_once"; exit 1; fi
+	@grep -q 'BENCH FAIL' $(ECO_FROZEN)/run.log && grep -q 'executed 2 times' $(ECO_FROZEN)/run.log \
+	  || { echo "access_once failed on the frozen RTL for another reason"; tail -n 20 $(ECO_FROZEN)/run.log; exit 1; }
+	@echo "eco: access_once failed on the frozen RTL as it should, first with"
+	@grep -m 3 'executed 2 times' $(ECO_FROZEN)/run.log
+
+equiv-eco: $(ECO_DIR)/route.odb
+	@$(MAKE) --no-print-directory $(EQUIV_DIR)/$(TOP)_eco/pass $(ECO_CHECKS)
+
 # PICTURES AND REPORTS
 # Each picture outlines the partitions, the memories and the level's top supply straps.
 picture_straps_$(PARTITION) := 60/0
 picture_straps_$(TOP) := 80/0 90/0
-doc/layout_%.png: $(FLOW)/%/final.gds flow/picture.py
-	@echo "picture: $*"
-	@$(KLAYOUT) -zz -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd blocks=$(PARTITION) \
-	  -rd macros="$(MACROS)" -rd macro_lefs="$(MACRO_LEFS)" -rd straps="$(picture_straps_$*)" -r flow/picture.py
+# The top's picture is drawn from the ECO's stream, which release 1.2 hands off.
+doc/layout_$(PARTITION).png: $(PART_DIR)/final.gds
+doc/layout_$(TOP).png: $(ECO_DIR)/final.gds
+doc/layout_%.png: flow/picture.py
+	@echo "picture: $* from $(filter %.gds,$^)"
+	@$(KLAYOUT) -zz -rd gds=$(filter %.gds,$^) -rd png=$@ -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	  -rd blocks=$(PARTITION) -rd macros="$(MACROS)" -rd macro_lefs="$(MACRO_LEFS)" \
+	  -rd straps="$(picture_straps_$*)" -r flow/picture.py
 
 $(PART_DIR)/final.chains: $(PART_DIR)/final.odb flow/report_chains.tcl flow/scan_chains.tcl
 	@$(part_env) STAGE=final $(call run_pnr,flow/report_chains.tcl,$(LOGS)/$(PARTITION).chains.log)
@@ -240,9 +332,10 @@ bumps: $(TOP_DIR)/bumps.toml
 $(TOP_DIR)/bumps.toml: $(TOP_DIR)/final.odb flow/bumps.py
 	@python3 flow/bumps.py $(TOP_DIR)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --out $@ > /dev/null
 power-sources: $(TOP_DIR)/bumps.toml
-	@python3 flow/bumps.py $(TOP_DIR)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
-	  --update signoff/$(TOP).toml > /dev/null
-	@echo "bumps: [power] sources of signoff/$(TOP).toml written from $(TOP_DIR)/final.def"
+	@for config in signoff/$(TOP).toml signoff/$(TOP)_eco.toml; do \
+	  python3 flow/bumps.py $(TOP_DIR)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+	    --update $$config > /dev/null; \
+	  echo "bumps: [power] sources of $$config written from $(TOP_DIR)/final.def"; done
 partition-sources: $(TOP_DIR)/final.odb $(PART_LEF) flow/landings.py
 	@python3 flow/landings.py $(TOP_DIR)/final.def --lef $(PART_LEF) --update signoff/$(PARTITION).toml
 	@echo "landings: [power] sources of signoff/$(PARTITION).toml written from $(TOP_DIR)/final.def"
@@ -292,13 +385,13 @@ reset-check: $(foreach run,rtl partition top unreset,$(RESET_DIR)/$(run).pass)
 $(CELL_MODELS): tests/reset_check/cell_models.sh
 	@$< $@
 
-$(RESET_DIR)/rtl.pass: private RESET_FILES = $(RTL_FILES) rtl/models/$(CLOCK_GATE).v $(MACRO_MODELS)
-$(RESET_DIR)/partition.pass: private RESET_FILES = $(filter-out rtl/$(PARTITION).sv,$(RTL_FILES)) \
+$(RESET_DIR)/rtl.pass: private RESET_FILES = $(CHECK_RTL_FILES) rtl/models/$(CLOCK_GATE).v $(MACRO_MODELS)
+$(RESET_DIR)/partition.pass: private RESET_FILES = $(filter-out %/$(PARTITION).sv,$(CHECK_RTL_FILES)) \
   $(MACRO_MODELS) -v $(CELL_MODELS) $(PART_DIR)/synth.v
 $(RESET_DIR)/top.pass: private RESET_FILES = $(MACRO_MODELS) -v $(CELL_MODELS) $(PART_DIR)/synth.v \
-  $(TOP_DIR)/synth.v
+  $(CHECK_TOP_DIR)/synth.v
 $(RESET_DIR)/partition.pass $(RESET_DIR)/top.pass: $(CELL_MODELS) $(PART_DIR)/synth.v
-$(RESET_DIR)/top.pass: $(TOP_DIR)/synth.v
+$(RESET_DIR)/top.pass: $(CHECK_TOP_DIR)/synth.v
 
 $(RESET_DIR)/%.pass: $(RESET_HARNESS) FORCE
 	@mkdir -p $(@D)
@@ -333,9 +426,13 @@ equiv_clocks_$(TOP) := clk_core clk_ring tck
 equiv_control_$(PARTITION) := on
 equiv_control_$(TOP) := off
 equiv_boxes_$(TOP) := $(PARTITION)
+equiv_clocks_$(TOP)_eco := $(equiv_clocks_$(TOP))
+equiv_control_$(TOP)_eco := $(equiv_control_$(TOP))
+equiv_boxes_$(TOP)_eco := $(equiv_boxes_$(TOP))
+equiv_top_$(TOP)_eco := $(TOP)
 
 .PHONY: equiv
-equiv: $(EQUIV_DIR)/$(PARTITION)/pass $(EQUIV_DIR)/$(TOP)/pass
+equiv: $(EQUIV_DIR)/$(PARTITION)/pass $(EQUIV_DIR)/$(notdir $(CHECK_TOP_DIR))/pass
 
 $(EQUIV_DIR)/%/pass: $(FLOW)/%/$(EQUIV_STAGE).odb scripts/equiv_netlist.tcl $(EQUIV_JOB) $(RTL_FILES) FORCE
 	@echo "equivalence: $* $(EQUIV_STAGE) netlist against the RTL"
@@ -344,8 +441,8 @@ $(EQUIV_DIR)/%/pass: $(FLOW)/%/$(EQUIV_STAGE).odb scripts/equiv_netlist.tcl $(EQ
 	@test -d $(FLOW)/$*/stages || { echo "$(FLOW)/$* has no synthesis stages"; exit 1; }
 	@cp -r $(FLOW)/$*/stages $(@D)/in/stages
 	@STAGE_DB=$< NETLIST=$(@D)/in/netlist.v $(call run_pnr,scripts/equiv_netlist.tcl,$(@D)/netlist.log)
-	@$(call run_ref,$*,$(@D),$(equiv_boxes_$*))
-	@$(call equiv_job,$(@D),$*,$(equiv_clocks_$*),$(equiv_control_$*))
+	@$(call run_ref,$(or $(equiv_top_$*),$*),$(@D),$(equiv_boxes_$*),$(CHECK_RTL_FILES))
+	@$(call equiv_job,$(@D),$(or $(equiv_top_$*),$*),$(equiv_clocks_$*),$(equiv_control_$*))
 	@$(call run_equiv,$(@D))
 	@touch $@
 
@@ -355,7 +452,7 @@ $(EQUIV_DIR)/%/pass: $(FLOW)/%/$(EQUIV_STAGE).odb scripts/equiv_netlist.tcl $(EQ
 FLOORPLAN_DIR := build/fpcheck
 floorplan_layers = $(or $(patsubst ROUTING_LAYERS=%,%,$(filter ROUTING_LAYERS=%,$(1))),$(error no ROUTING_LAYERS in $(2)))
 check_floorplan = echo "floorplan check: $(2) $(CHECK_STAGE)" && python3 scripts/check_floorplan.py $(1) \
-  $(FLOW)/$(2)/$(CHECK_STAGE).def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(5)) \
+  $(6)/$(CHECK_STAGE).def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(5)) \
   --routing-layers $(call floorplan_layers,$(3),$(4)) --bump-pitch $(BUMP_PITCH) --bump-pad $(BUMP_PAD) \
   --middle-channel $(MIDDLE_CHANNEL) 2>&1 | tee $(FLOORPLAN_DIR)/$(2).$(CHECK_STAGE).txt
 
@@ -374,9 +471,9 @@ floorplan_open = summary=$$(sed -n 's/^FAIL floorplan [a-z]*: \([0-9]*\) items f
 check-floorplan:
 	@mkdir -p $(FLOORPLAN_DIR)
 	@status=0; \
-	$(call check_floorplan,partition,$(PARTITION),$(part_env),part_env) \
+	$(call check_floorplan,partition,$(PARTITION),$(part_env),part_env,,$(PART_DIR)) \
 	  || ( $(call floorplan_open,$(PARTITION)) ) || status=1; \
-	$(call check_floorplan,top,$(TOP),$(top_env),top_env,$(PART_LEF)) \
+	$(call check_floorplan,top,$(TOP),$(top_env),top_env,$(PART_LEF),$(CHECK_TOP_DIR)) \
 	  || ( $(call floorplan_open,$(TOP)) ) || status=1; \
 	exit $$status
 
@@ -408,15 +505,15 @@ flat-timing: $(foreach run,$(flat_runs),$(FLAT_DIR)/$(run).figures)
 # as a bus bit. The top finds such nets by their pins, but a file read with -path does not, so
 # the brackets of the name map are escaped in the copies.
 spef_escape := s/^(\*[0-9]+ [^ ]*[^\\])\[([0-9]+)\]([^ ]+)$$/\1\\[\2\\]\3/
-flat_sources := $(PART_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+flat_sources := $(PART_DIR)/final.v $(PART_DIR)/final.spef $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.spef \
   $(foreach corner,$(VIEW_CORNERS),$(call part_lib,$(corner)))
 $(FLAT_INPUTS)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@for file in $(flat_sources); do test -s $$file || { echo "flat timing: $$file is missing"; exit 1; }; done
 	@cp $(PART_DIR)/final.v $(FLAT_INPUTS)/$(PARTITION).v
 	@sed -E '$(spef_escape)' $(PART_DIR)/final.spef > $(FLAT_INPUTS)/$(PARTITION).spef
-	@cp $(TOP_DIR)/final.v $(FLAT_INPUTS)/$(TOP).v
-	@sed -E '$(spef_escape)' $(TOP_DIR)/final.spef > $(FLAT_INPUTS)/$(TOP).spef
+	@cp $(CHECK_TOP_DIR)/final.v $(FLAT_INPUTS)/$(TOP).v
+	@sed -E '$(spef_escape)' $(CHECK_TOP_DIR)/final.spef > $(FLAT_INPUTS)/$(TOP).spef
 	@for corner in $(VIEW_CORNERS); do cp $(call part_lib,$$corner) $(FLAT_INPUTS)/$(PARTITION)_$$corner.lib; done
 	@cd $(FLAT_INPUTS) && ls -l --time-style=+%F.%T $(abspath $(flat_sources)) | awk '{print $$6, $$7}' > sources.dates
 	@sha256sum $(flat_inputs) > $@
@@ -483,9 +580,9 @@ clock-slew-runs: $(foreach run,$(clock_slew_runs),$(CLOCK_SLEW_DIR)/$(run).figur
 
 $(CLOCK_SLEW_INPUTS)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@for level in $(PARTITION) $(TOP); do for file in final.v final.spef; do \
-	  test -s $(FLOW)/$$level/$$file || { echo "clock slew: $(FLOW)/$$level/$$file is missing"; exit 1; }; \
-	  cp $(FLOW)/$$level/$$file $(@D)/$$level.$${file#final.}; done; done
+	@for level in $(PARTITION):$(PART_DIR) $(TOP):$(CHECK_TOP_DIR); do for file in final.v final.spef; do \
+	  test -s $${level#*:}/$$file || { echo "clock slew: $${level#*:}/$$file is missing"; exit 1; }; \
+	  cp $${level#*:}/$$file $(@D)/$${level%%:*}.$${file#final.}; done; done
 	@for corner in $(VIEW_CORNERS); do cp $(call part_lib,$$corner) $(@D)/$(PARTITION)_$$corner.lib; done
 	@sha256sum $(@D)/*.v $(@D)/*.spef $(@D)/*.lib > $@
 
@@ -527,15 +624,15 @@ clock-slew-case:
 OPENROAD ?= openroad
 IR_DIR := build/ir
 IR_PARTITION_RUN ?= build/signoff/$(PARTITION)
-IR_TOP_RUN ?= build/signoff/$(TOP)
-IR_TOP_DEF ?= $(TOP_DIR)/final.def
+IR_TOP_RUN ?= $(TOP_RUN)
+IR_TOP_DEF ?= $(CHECK_TOP_DIR)/final.def
 
 .PHONY: ir-landings ir-share
 ir-landings:
 	@rm -rf $(IR_DIR)/top && mkdir -p $(IR_DIR)/top
 	@python3 scripts/landing_currents.py --config signoff/$(PARTITION).toml --run $(IR_PARTITION_RUN) \
 	  --out $(IR_DIR)/landings.csv | tee $(IR_DIR)/landings.txt
-	@python3 scripts/ir_landings.py prepare --top-config signoff/$(TOP).toml --top-run $(IR_TOP_RUN) \
+	@python3 scripts/ir_landings.py prepare --top-config $(TOP_CONFIG) --top-run $(IR_TOP_RUN) \
 	  --partition-run $(IR_PARTITION_RUN) --landings $(IR_DIR)/landings.csv --out $(IR_DIR)/top
 	@LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) $(IR_DIR)/top/sinks.lef" DEF=$(IR_TOP_DEF) \
 	  PLATFORM_RC=$(PLATFORM)/setRC.tcl DATA=$(IR_DIR)/top/data.tcl OUT=$(IR_DIR)/top \
@@ -575,14 +672,14 @@ $(SCAN_MACROS): $(MACRO_MODELS)
 # The flow's files are read as they are, so that the check never starts a stage of the flow.
 $(SCAN_DIR)/design.pass: $(SCAN_CELLS) $(SCAN_MACROS) $(SCAN_FILES) FORCE
 	@rm -f $@
-	@for level in $(PART_DIR) $(TOP_DIR); do \
+	@for level in $(PART_DIR) $(CHECK_TOP_DIR); do \
 	  [ -f $$level/final.v ] && [ $$level/final.chains -nt $$level/final.v ] \
 	  || { echo "scan shift: FAIL $$level/final.chains is missing or older than final.v"; exit 1; }; \
 	done
 	@echo "scan shift: $(TOP) with $(PARTITION), final netlists"
 	@tests/scan_shift/run.sh $(SCAN_DIR)/design $(SCAN_CELLS) $(SCAN_MACROS) -- --top $(TOP) \
-	  --netlist $(TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
-	  --chains $(PART_DIR)/final.chains:0,16,32,48 --chains $(TOP_DIR)/final.chains \
+	  --netlist $(CHECK_TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
+	  --chains $(PART_DIR)/final.chains:0,16,32,48 --chains $(CHECK_TOP_DIR)/final.chains \
 	  > $(SCAN_DIR)/design.log 2>&1 || { grep -v ' ok$$' $(SCAN_DIR)/design.log | tail -n 30; exit 1; }
 	@grep -E 'compile|PASS' $(SCAN_DIR)/design.log
 	@touch $@
@@ -604,39 +701,51 @@ $(SCAN_DIR)/broken.pass: $(SCAN_CASE).v $(SCAN_CASE).chains $(SCAN_CELLS) $(SCAN
 	@touch $@
 
 # SIGN-OFF
-# Every level from the sources to GDS, the sign-off command on the partition and then the top,
-# and the project's own checks. A check that fails is reported at the end, after all have run.
-# The top's run counts each partition at the power of the partition's own run on the same GDS,
-# so signoff-top alone needs a partition run of the current layout. Each run renews its figures
-# in runs/signoff.csv, which is committed with the run's record.
+# Every level from the sources to GDS and the ECO, the sign-off command on the partition and then
+# on the ECO's top, and the project's own checks on the ECO's top and its RTL. A check that fails
+# is reported at the end, after all have run. The top's run counts each partition at the power of
+# the partition's own run on the same GDS, so signoff-eco alone needs a partition run of the
+# current layout. Each run renews its figures in runs/signoff.csv, which is committed with the
+# run's record. signoff-top signs off release 1.1's top, as the flow alone builds it.
 SIGNOFF_JOBS ?= 6
-.PHONY: signoff signoff-partition signoff-top
+.PHONY: signoff signoff-partition signoff-top signoff-eco
 signoff-partition: route views partition-sources
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(PARTITION)
 signoff-top: route views power-sources
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(TOP)
+signoff-eco: route views eco power-sources
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(TOP)_eco
 
 # The top's DRC leaves the partitions' memories empty, so the partitions' vias onto their M4
 # supply rails read as short M4 pads there (M4.W.3). Each such marker of the top's last run must
 # lie on a memory supply pin inside a partition.
 .PHONY: drc-nested
 drc-nested:
-	@python3 scripts/drc_nested.py build/signoff/$(TOP)/drc/violations.txt --top-def $(TOP_DIR)/final.def \
+	@python3 scripts/drc_nested.py $(TOP_RUN)/drc/violations.txt --top-def $(CHECK_TOP_DIR)/final.def \
 	  --partition-def $(PART_DIR)/final.def --rule M4.W.3 \
 	  $(foreach macro,fakeregfile_128x64 fakeram_256x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # The SLVT share of each level's final layout.
 .PHONY: vt-count
 vt-count:
-	@for level in $(PARTITION) $(TOP); do \
-	  python3 scripts/count_vt.py build/flow/$$level/final.def | sed "s/^/vt $$level: /"; \
+	@for level in $(PARTITION):$(PART_DIR) $(TOP):$(CHECK_TOP_DIR); do \
+	  python3 scripts/count_vt.py $${level#*:}/final.def | sed "s/^/vt $${level%%:*}: /"; \
 	done
 
-signoff: route views pictures reports
-	@status=0; \
-	for target in signoff-partition signoff-top drc-nested reset-check equiv check-floorplan flat-timing clock-slew scan-shift \
-	  ir-share vt-count; do \
-	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "=== $$target: FAIL"; }; \
+# The own checks that need no sign-off run go side by side with the partition's run.
+ECO_CHECKS = CHECK_TOP_DIR=$(ECO_DIR) CHECK_RTL_FILES="$(ECO_RTL_FILES)" TOP_CONFIG=signoff/$(TOP)_eco.toml \
+  TOP_RUN=build/signoff/$(TOP)_eco
+signoff: route views eco pictures reports
+	@status=0; mkdir -p build/signoff; \
+	echo "=== signoff-partition, in the background"; \
+	$(MAKE) --no-print-directory signoff-partition > build/signoff/partition.out 2>&1 & partition=$$!; \
+	for target in reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count; do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
+	done; \
+	echo "=== signoff-partition"; wait $$partition || { status=1; partition_failed=1; }; cat build/signoff/partition.out; \
+	if [ -n "$${partition_failed:-}" ]; then echo "=== signoff-partition: FAIL"; fi; \
+	for target in signoff-eco drc-nested ir-share; do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	exit $$status
 include flow/handoff.mk

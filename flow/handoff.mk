@@ -57,38 +57,41 @@ $(PART_HANDOFF)/$(PARTITION)_%.spef: $(PART_HANDOFF)/spef.stamp
 	@rm $@.raw
 
 # TOP
-$(TOP_HANDOFF)/$(TOP).gds: $(TOP_DIR)/final.gds
+# Release 1.2 hands off the ECO's top.
+HANDOFF_TOP_DIR := $(ECO_DIR)
+
+$(TOP_HANDOFF)/$(TOP).gds: $(HANDOFF_TOP_DIR)/final.gds
 	$(call copy_view,$<)
-$(TOP_HANDOFF)/$(TOP).v: $(TOP_DIR)/final.odb
-	$(call copy_view,$(TOP_DIR)/final.v)
+$(TOP_HANDOFF)/$(TOP).v: $(HANDOFF_TOP_DIR)/final.odb
+	$(call copy_view,$(HANDOFF_TOP_DIR)/final.v)
 $(TOP_HANDOFF)/sdc/%: constraints/%
 	$(call copy_view,$<)
 
-$(TOP_HANDOFF)/abstract.stamp: $(TOP_DIR)/final.odb $(PART_LEF) flow/common.tcl $(PNR_HOOKS) \
+$(TOP_HANDOFF)/abstract.stamp: $(HANDOFF_TOP_DIR)/final.odb $(PART_LEF) flow/common.tcl $(PNR_HOOKS) \
   flow/handoff/abstract.tcl FORCE
 	$(call stamp)
 $(TOP_HANDOFF)/$(TOP).lef: $(TOP_HANDOFF)/abstract.stamp
 	@echo "abstract: $(TOP)"
 	@mkdir -p $(HANDOFF_LOGS)
-	@$(top_env) VIEW_OUT=$@ $(call run_pnr,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/$(TOP).abstract.log)
+	@$(eco_env) VIEW_OUT=$@ $(call run_pnr,flow/handoff/abstract.tcl,$(HANDOFF_LOGS)/$(TOP).abstract.log)
 
-$(TOP_HANDOFF)/model.stamp: $(TOP_DIR)/final.odb $(call sdc_sources,$(TOP_SDC)) \
+$(TOP_HANDOFF)/model.stamp: $(HANDOFF_TOP_DIR)/final.odb $(call sdc_sources,$(TOP_SDC)) \
   $(foreach corner,$(VIEW_CORNERS),$(call part_lib,$(corner))) flow/common.tcl $(PNR_HOOKS) \
   flow/handoff/timing_model.tcl FORCE
 	$(call stamp)
 $(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_HANDOFF)/model.stamp
 	@echo "timing view: $(TOP) $*"
 	@mkdir -p $(HANDOFF_LOGS)
-	@$(top_env) CORNER=$* VIEW_OUT=$@ \
+	@$(eco_env) CORNER=$* VIEW_OUT=$@ \
 	  $(call run_pnr,flow/handoff/timing_model.tcl,$(HANDOFF_LOGS)/$(TOP).model_$*.log)
 
-$(TOP_HANDOFF)/spef.stamp: $(TOP_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(call part_lib,$(corner))) \
+$(TOP_HANDOFF)/spef.stamp: $(HANDOFF_TOP_DIR)/final.odb $(foreach corner,$(VIEW_CORNERS),$(call part_lib,$(corner))) \
   flow/common.tcl $(PNR_HOOKS) flow/handoff/parasitics.tcl FORCE
 	$(call stamp)
 $(TOP_HANDOFF)/$(TOP)_%.spef: $(TOP_HANDOFF)/spef.stamp
 	@echo "parasitics: $(TOP) $*"
 	@mkdir -p $(HANDOFF_LOGS)
-	@$(top_env) CORNER=$* VIEW_OUT=$@.raw \
+	@$(eco_env) CORNER=$* VIEW_OUT=$@.raw \
 	  $(call run_pnr,flow/handoff/parasitics.tcl,$(HANDOFF_LOGS)/$(TOP).spef_$*.log)
 	@sed -E '$(spef_escape)' $@.raw > $@
 	@rm $@.raw
@@ -100,7 +103,7 @@ check_views = echo "read-back check: $(PARTITION) and $(TOP)" && mkdir -p $(HAND
   && LAYER_TECH=$(LAYER_TECH) $(PYTHON_EXE) scripts/check_views.py --router $(PNR_TOOL) \
   --threads $(HANDOFF_THREADS) --work $(HANDOFF)/check --corners "$(VIEW_CORNERS)" \
   --level $(PARTITION) $(PART_HANDOFF) $(PART_DIR)/final.odb \
-  --level $(TOP) $(TOP_HANDOFF) $(TOP_DIR)/final.odb | tee $(HANDOFF)/check.txt
+  --level $(TOP) $(TOP_HANDOFF) $(HANDOFF_TOP_DIR)/final.odb | tee $(HANDOFF)/check.txt
 check-views:
 	@$(check_views)
 

@@ -44,6 +44,14 @@ for level in cmu_partition genil_cmu; do
   check "function $level" bash -c "cat build/signoff/ci-$level.out; [ \"\$(cat build/signoff/ci-$level.status)\" = 0 ]"
 done
 
+# The ECO's top: its sources, lock and testbench, and its new test against the frozen RTL.
+eco_function() {
+  make -s build/eco/src/patched && signoff_check build/signoff/ci-genil_cmu_eco signoff/genil_cmu_eco.toml \
+    --only lock,design,bench -j 6
+}
+check "function genil_cmu ECO" eco_function
+check "ECO test on the frozen RTL" make eco-test-frozen
+
 # OWN CHECKS OF THE CHECKS
 check "own checks fail on bad inputs" bash scripts/test_checks.sh
 
@@ -52,6 +60,10 @@ check "flow" make ci-flow
 
 # EQUIVALENCE OF THE LAST NETLISTS
 check "equivalence" make equiv
+
+# THE ECO ON THE TOP'S FINAL DATABASE
+check "ECO" make build/flow/genil_cmu_eco/final.odb
+check "ECO equivalence" make equiv-eco
 
 # FOUR-STATE RESET
 check "reset check" make reset-check
