@@ -101,6 +101,8 @@ Class c of a port maps to tracked queue ``QMAP[c]`` of that port. A map entry at
 
 The accumulator is 27 bits and starts at 0. Keeping the w fraction bits lets the average reach a steady sample exactly. A change of w takes effect at the next sample and does not rescale the accumulator, so the average steps by a power of two and settles again.
 
+The average is the low 20 bits of ``acc >> w``, so it steps by a power of two only while the stepped value still fits in 20 bits. When w is lowered under a deep queue, ``acc >> w`` exceeds 2^20 - 1 and the average wraps until the accumulator has settled. For a steady depth of 45,000 at w = 7 (acc = 5,760,000) and w then set to 2, the first sample gives acc = 4,365,000 and an average of 1,091,250 modulo 2^20, which reads 42,674, and the level follows that value. Software must therefore lower ``WEIGHT[q]`` by d steps only while the average of every queue that uses index q is below 2^(20 - d) (524,288 for one step), and otherwise wait for the queues to drain below that bound. Raising w never wraps.
+
 Every cycle the detector updates the queue's level (0 clear, 1 congested, 2 severe) from the average a and the thresholds of queue index q::
 
     level = 2   if a >= L2_ON
