@@ -32,6 +32,18 @@ expect 1 "FAIL vt: unparsed statement" python3 scripts/count_vt.py $cases/vt_unp
 expect 1 "FAIL vt: COMPONENTS states 6" python3 scripts/count_vt.py $cases/vt_miscounted.def
 expect 1 "FAIL vt: cannot read" python3 scripts/count_vt.py $cases/vt_absent.v
 
+# ECO CHANGE
+# An AND gate into a register becomes an OR. A netlist that only swaps the gate's inputs changes
+# no function and must fail, and so must a cell that no Liberty view describes.
+liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+eco_change() { python3 flow/top/eco_change.py --routed $cases/eco_routed.v --def $cases/eco_routed.def \
+  --synth "$@" --liberty $liberty/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $liberty/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz $liberty/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  --out "${TMPDIR:-/tmp}/eco_case_changes.txt"; }
+expect 0 "eco change: u_r/D, 1 cells added, 0 reused in place, 1 removed" eco_change $cases/eco_synth_or.v
+expect 1 "eco change: FAIL no register or macro input differs" eco_change $cases/eco_synth_same.v
+expect 1 "no Liberty view gives the pins of AND2x2_CASE_ONLY" eco_change $cases/eco_synth_unknown.v
+
 # PARTITION FLOORPLAN
 # The reduced partition holds its macros and chains but few cells, so it is held to its own utilization.
 partition() { python3 scripts/check_floorplan.py partition "$@" "${lefs[@]}" --routing-layers M2-M6 \
