@@ -273,8 +273,9 @@ $(ECO_DIR)/final.clocks: $(ECO_DIR)/final.odb $(PART_DIR)/final.clocks flow/repo
 	@cat $@
 
 # The ECO's testbench runs its new test against the frozen RTL, which must fail it with an access
-# executed twice.
+# answered as late as one executed twice.
 ECO_FROZEN := build/eco/frozen
+ECO_FROZEN_LOG := $(ECO_FROZEN)/build/tb/test=access_once.log
 .PHONY: eco-test-frozen equiv-eco
 eco-test-frozen: $(ECO_SRC)/patched
 	@rm -rf $(ECO_FROZEN) && mkdir -p $(ECO_FROZEN)
@@ -283,10 +284,10 @@ eco-test-frozen: $(ECO_SRC)/patched
 	@echo "eco: the patched testbench's access_once against the frozen RTL, which must fail"
 	@if $(ECO_FROZEN)/tb/run.sh access_once > $(ECO_FROZEN)/run.log 2>&1; then \
 	  echo "the frozen RTL passed access_once"; exit 1; fi
-	@grep -q 'BENCH FAIL' $(ECO_FROZEN)/run.log && grep -q 'executed 2 times' $(ECO_FROZEN)/run.log \
+	@grep -q 'BENCH FAIL' $(ECO_FROZEN_LOG) && grep -q 'at most [0-9]* for one execution' $(ECO_FROZEN_LOG) \
 	  || { echo "access_once failed on the frozen RTL for another reason"; tail -n 20 $(ECO_FROZEN)/run.log; exit 1; }
 	@echo "eco: access_once failed on the frozen RTL as it should, first with"
-	@grep -m 3 'executed 2 times' $(ECO_FROZEN)/run.log
+	@grep -m 3 'for one execution' $(ECO_FROZEN_LOG)
 
 equiv-eco: $(ECO_DIR)/route.odb
 	@$(MAKE) --no-print-directory $(EQUIV_DIR)/$(TOP)_eco/pass $(ECO_CHECKS)
@@ -739,7 +740,7 @@ signoff: route views eco pictures reports
 	@status=0; mkdir -p build/signoff; \
 	echo "=== signoff-partition, in the background"; \
 	$(MAKE) --no-print-directory signoff-partition > build/signoff/partition.out 2>&1 & partition=$$!; \
-	for target in reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count; do \
+	for target in eco-test-frozen reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	echo "=== signoff-partition"; wait $$partition || { status=1; partition_failed=1; }; cat build/signoff/partition.out; \
