@@ -1,7 +1,7 @@
 Genil-CMU design review
 =======================
 
-The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review. Rows P1 to P5 come from a review of the power budget against the measured grids after the first full pass, rows B1 to B3 from a review of that budget against the closure run, and rows C1 to C4 from a review of the worst places of the release run of 1.0.
+The plan was reviewed against the requirements before any RTL was written. Concrete cases were worked through it and its budgets recomputed, and each fault below comes with its failing case. Rows R1 to R11 were fixed in the plan. Rows S1 to S4 were found by a second reading. Each held for the plan as written and is fixed in the design. Row I1 is an interface change that followed from the review. Rows P1 to P5 come from a review of the power budget against the measured grids after the first full pass, rows B1 to B3 from a review of that budget against the closure run, and rows C1 to C4 from a review of the worst places of the release run of 1.0. Rows E1 and E2 come from a review of the frozen RTL against the interface after release 1.1. E1 is fixed in release 1.2 by an ECO of the top, and E2 by a correction of the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -152,5 +152,15 @@ The plan was reviewed against the requirements before any RTL was written. Concr
      - high
      - Each floorplan was judged at global route before its drop counted. The kept one reads -18.5 ps there and +6.2 ps routed in the partition, and flat timing across the hierarchy reads +6.2 ps setup and +8.0 ps hold. Every floorplan that moved the inner column east failed global route by 260 to 350 ps.
      - run record *Histogram columns between the bump rows*, ``make flat-timing``
+   * - E1
+     - The core side of the register crossing sets its orphan flag while an access runs and the core sees the ring in reset, and only a later response clears it. When a ring reset cuts an access, the access completes while the core still sees the ring in reset (about 34 core cycles, longer than any access), so the flag outlives it. The next access then gets no acknowledge, busy drops, and the core takes the same held request again. Write ``HOLDOFF`` (0x0002), hold ``rst_ring_n`` low for 16 ns from 0.2 ns after the core's request, and about 100 ns later write 0x01 to ``HIST_CLEAR`` of partition 0 (0x1000). The core executes that write twice, 6.4 ns apart, and it is answered after 12 ring cycles instead of 10. A histogram read answered RETRY under traffic is executed twice and answered after 34 ring cycles instead of 22. No wrong value reaches the pins with the present register map, but a register with a side effect on access would be corrupted.
+     - high
+     - The flag is cleared when a response arrives or no access runs, and set only while an access runs and the core sees the ring in reset, with no new flop. The R1 cases are kept. A response that arrives during the ring reset still finds the flag set or the ring down, so no acknowledge is raised and the response is dropped. After a ring reset shorter than the access the flag stays set until the response, which is dropped as before. A core reset alone, or with the ring reset, still clears the flag, busy and the acknowledge. Only the response that arrives while the ring is still down now clears the flag, where before it left the flag set for the next access. Release 1.2 applies the change as an ECO of the top (one OR4 added, three gates rewired, one removed).
+     - ``test=ring_resets,access_once`` on the RTL and both netlists of the ECO, ``make eco-test-frozen``
+   * - E2
+     - The ring node clears ``ring_out_valid`` at the first ``clk_ring`` edge of a ring reset, because its flops reset synchronously behind the reset synchronizer. A word sent at the edge before the reset's assertion therefore stays at the pins for up to one ring cycle into the reset, where the interface note said the output is low while ``rst_ring_n`` is asserted. ``test=access_once`` found it when a reset starts while ``clk_ring`` is high behind a response word.
+     - low
+     - The interface note now says that ``ring_out_valid`` is low from the first ``clk_ring`` edge of the reset. The RTL is unchanged. The sweep of ``test=access_once`` starts such resets 0.2 ns after the falling ring edge, which the ring side sees at the same rising edge.
+     - The bench's ring monitor checks the output at every falling ``clk_ring`` edge in reset, in ``test=ring_resets`` and ``test=access_once``. Resets that would start while ``clk_ring`` is high behind a response word are moved, so the word's last half cycle is not checked against the corrected note.
 
 The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split could not be checked by reading, because the technology LEF has no layer resistance. It was checked on the first power grids and revised (P1 to P5, B1 to B3).

@@ -276,7 +276,7 @@ A packet is a head word with ``ring_in_head`` high, followed in the next cycle b
 
 A request with node equal to ``RING_NODE`` and response 0 is taken, and every other word is forwarded. The node answers each request it takes exactly once, with a head word that copies node, write, tag and address, sets response and status, and is followed by a data word for a read. It holds one request at a time: a request for the node that arrives while an earlier one is not yet answered is forwarded unchanged, so the requester sees it return and may send it again. Forwarded words are delayed by one ``clk_ring`` cycle, or by up to three while the node's two-word buffer holds words. The node starts a response only in a cycle in which the buffer is empty and the input slot is idle, so a response never splits or overwrites another packet.
 
-Register accesses cross into ``clk_core`` through a four-phase request and acknowledge. An access answers OK, RETRY (the resource found no free cycle within 64 cycles, so software should repeat it) or ERROR (an unmapped address, a write to a read-only register, the core in reset, or BIST running). The response leaves the node at most 40 ``clk_ring`` cycles after the request's head word arrived. While ``rst_ring_n`` is asserted ``ring_out_valid`` is low and words at the input are dropped.
+Register accesses cross into ``clk_core`` through a four-phase request and acknowledge. An access answers OK, RETRY (the resource found no free cycle within 64 cycles, so software should repeat it) or ERROR (an unmapped address, a write to a read-only register, the core in reset, or BIST running). The response leaves the node at most 40 ``clk_ring`` cycles after the request's head word arrived. From the first ``clk_ring`` edge after ``rst_ring_n`` is asserted until the node leaves reset, ``ring_out_valid`` is low and words at the input are dropped. A word sent at the edge before the assertion stays at the pins until that first edge.
 
 Address map
 ~~~~~~~~~~~

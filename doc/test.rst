@@ -265,6 +265,55 @@ In the ``bist`` run the window lies inside the cycles in which all 43 engines ru
      - 1,200 core cycles after the start sequence ends
      - 11505
 
+Register accesses across resets
+-------------------------------
+
+The register crossing hands each ring request to the core with a four-phase request and acknowledge, and *Genil-CMU interface*, section "Resets", requires that an access is never replayed, lost or answered twice when ``rst_ring_n`` or ``rst_core_n`` cuts it. Release 1.2 adds the testbench run ``access_once`` for this (review row E1). The testbench of release 1.2 is the frozen one with the patch ``eco/genil_cmu_tb.patch``, which ``make eco`` applies to a copy. ``+test`` now takes a comma-separated list of tests that run in turn with one result at the end, so the sign-off list keeps twelve runs with ``+test=ring_resets,access_once`` in place of ``+test=ring_resets``.
+
+The run observes the top's pins alone. Every request must get exactly one answer, counted per tag at ``ring_out_*``. Executions are counted by the answer time, in ``clk_ring`` cycles from the head to the answer's last word, because an access that the core executes twice is answered one whole core-side access later. At its start the run times each access that later follows a reset, eight times at different phases of the two clocks, and takes the latest. An access after a reset fails if it is answered OK or RETRY later than that plus one ring cycle. The two-flop synchronizer into the core can move a single answer by at most one ring edge, while a second execution of a partition access adds 9 core cycles (6.4 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - access after the reset
+     - one execution
+     - two executions (frozen RTL)
+   * - write 0x01 to ``HIST_CLEAR`` of partition 0 (0x1000)
+     - 10 ring cycles
+     - 12
+   * - read of ``LOG_PERIOD`` of partition 0 (0x1002)
+     - 10
+     - 12
+   * - write 0x01 to ``LOG_RELEASE`` of partition 0 (0x1004), both banks frozen
+     - 10
+     - 12
+   * - histogram read 0x1864 under traffic, answered RETRY
+     - 22
+     - 34
+
+The cases are these:
+
+- Held request. A ``HOLDOFF`` write (0x0002) is cut by ``rst_ring_n`` low for 16 ns from 0.2 ns after the core raised its request, and each of the three accesses above except the ``LOG_PERIOD`` read follows 100 ns after the release. The crossing's request is not seen at any port, so its edge is counted from the clocks. A write's head is taken at ring edge h, the ring side raises its request level at h+3, and the core raises its request at the third ``clk_core`` edge after that. This was checked once with a probe in a separate build (request at 1705.178 ns, reset at 1705.378 ns). After the ``LOG_RELEASE`` write bank 0 must be empty and bank 1 still frozen. A second execution of the release changes nothing, so the status catches only a lost release.
+- Ring reset alone, 16 ns, starting 0.20, 0.35 or 0.50 ns (in turn) after each core edge 0 to 52 of a partition access (51 core cycles to the answer), for a ``LOG_PERIOD`` write and a ``QMAP`` read of partition 1 (106 cases).
+- Core reset alone, and both resets together, at every fourth of those edges, for the same write and read (56 cases).
+- In every sweep case the next access goes to partition 0 in the first cycle that the ring side takes. A response that arrives during the reset must never reach it, so the next read must return ``LOG_PERIOD`` of partition 0 and not the cut read's ``QMAP``.
+
+A cut access may be answered once or, when a ring reset loses it, not at all. It may be answered ERROR only with a core reset, and ERROR answers are not timed because the ring side gives them without the core. On the frozen RTL ``make eco-test-frozen`` fails the run in the three held-request cases and at 8 write and 9 read offsets of the ring-reset sweep, with 20 errors, and ``+test=ring_resets,access_once`` fails with the same errors:
+
+.. code-block:: text
+
+   ERROR [access_once] cycle 2644: write 0x1000 after a ring reset 0.2 ns after the core took write 0x0002 (1705.378 ns): answered OK after 12 ring cycles, at most 11 for one execution
+   ERROR [access_once] cycle 2909: write 0x1004 after a ring reset 0.2 ns after the core took write 0x0002 (1897.078 ns): answered OK after 12 ring cycles, at most 11 for one execution
+   ERROR [access_once] cycle 3360: read 0x1864 after a ring reset 0.2 ns after the core took write 0x0002 (2129.248 ns): answered RETRY after 34 ring cycles, at most 23 for one execution
+   ERROR [access_once] cycle 5562: write 0x1000 after a ring reset at core cycle 17 (+0.50 ns): answered OK after 12 ring cycles, at most 11 for one execution
+
+On the patched RTL all twelve runs pass, ``access_once`` alone in 3.0 s of wall time, and it adds 2.6 s to the twelve runs. The limits of the run are these:
+
+- A second execution of the cut access itself cannot be seen at the pins, and top registers have no effect there that counts executions.
+- One execution is told from two by a single ring cycle for a partition access. The eight timed sends all gave 10 ring cycles, so the phase spread was not seen directly.
+- The RETRY answer is timed in the held-request case only. Core resets and combined resets are swept at every fourth core edge, every reset lasts 16 ns, and the phase of the two clocks at each cut is whatever the run gives. The TAP reset is not part of the run.
+- A ring reset that would start while ``clk_ring`` is high behind a response word starts 0.2 ns after the falling edge instead (9 of 162 sweep cases on the patched RTL), because the node clears ``ring_out_valid`` only at the first ring edge of the reset and the bench's ring monitor checks the output at every falling edge in reset (review row E2). The ring side sees both resets at the same rising edge.
+
 Mutants
 -------
 
