@@ -203,3 +203,9 @@ Hand-off views
      - constraints behind the Liberty views and for flat timing
 
 The kit has one extraction rule set, so the SPEF files of the three corners hold the same parasitics. The SDC files take their port budgets from the mean clock arrival with a helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which the receiving flow needs too. The SRAM models in the kit are typical only, so the timing of paths through a macro in the Liberty views is an estimate at every corner. The top's timing model leaves out exceptions given with ``-through`` or ``-to``.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one change of the top's logic, in the core side of the register crossing (*Genil-CMU design review*, row E1). The partitions are unchanged. The change was made as an ECO on release 1.1's final database of the top (``make eco``), and the ports, pin shapes and order, outline, clock tree, scan chains and supply grid of the top are unchanged. The released top has no spare cells, so the ECO adds one standard cell (an OR4, placed on filler sites beside the crossing's logic), rewires three gates in place and removes one. It therefore changes the base layers and is not a metal-only change, so the chip needs new masks from the front-end layers up. Only the nets that gained or lost a pin were routed again. ``make handoff`` takes the top's views from the ECO's database, and the partition's from its own flow as before.
+
