@@ -29,7 +29,7 @@ genil_cmu,bench_depth_to_credit_cycles,9
 genil_cmu,bench_events_per_cycle,32
 genil_cmu,bench_traffic_end_ns,11186
 genil_cmu,bench_traffic_start_ns,4087
-genil_cmu,cell_area_um2,2724
+genil_cmu,cell_area_um2,2723.98
 genil_cmu,core_area_um2,136657
 genil_cmu,die_area_um2,136657
 genil_cmu,excepted_endpoints,2032
@@ -39,6 +39,6 @@ genil_cmu,max_delays_ns,34.709
 genil_cmu,period_ns,0.709
 genil_cmu,power_mw,506.018
 genil_cmu,setup_slack_ns,0.042194
-genil_cmu,synth_cells,10883
+genil_cmu,synth_cells,10867
 genil_cmu,timed_endpoints,46740
-genil_cmu,wire_length_um,247294
+genil_cmu,wire_length_um,247307
