@@ -482,3 +482,33 @@ command writes them with ``--record``.
      - -
      - 3,870 (M4.W.3, sampled)
      - 2,724 um2, 75.1 %
+   * - :doc:`eco_01_register_crossing`, the orphan flag's fix applied to release 1.1's top (one OR4 added, three gates rewired, one removed)
+     - 2026-12-27
+     - genil_cmu
+     - ECO, routed
+     - +15.8 ps (flow, SS)
+     - 0
+     - +8.0 ps (flow, FF)
+     - -
+     - 0 (router)
+     - 2,724 um2, 75.1 %
+   * - :doc:`signoff_05_release_1_2`, commit e822458
+     - 2026-12-27
+     - cmu_partition
+     - sign-off
+     - +8.3 ps (sign-off, SS)
+     - 0
+     - +10.0 ps (sign-off, FF)
+     - -
+     - 0
+     - 10,511 um2, 62.7 %
+   * - :doc:`signoff_05_release_1_2`, commit e822458, the ECO's top
+     - 2026-12-27
+     - genil_cmu
+     - sign-off
+     - +42.2 ps (sign-off, SS)
+     - 0
+     - +6.7 ps (sign-off, FF)
+     - -
+     - 3,870 (M4.W.3, sampled)
+     - 2,724 um2, 75.1 %
