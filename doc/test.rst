@@ -319,6 +319,8 @@ Mutants
 
 The sign-off mutant check changes one operator, condition, constant or reset of the RTL at a time, and a mutant counts as caught when a testbench run fails or hangs. Six mutants survived the release run (run record *Release run of 1.0*), two drawn in the partition and four in the top. The numbers below are those of each configuration's draw, which depends on the RTL alone. Three of the six change what a user sees at the ports and registers, and the testbench now checks that behaviour. The other three change nothing at any pin.
 
+The ECO's configuration of release 1.2 draws its mutants from the patched RTL. In the release run of 1.2 it caught 29 of 30 and 18 of 20, and the three survivors were top 24, 96 and 99 below, as for release 1.1.
+
 .. list-table::
    :header-rows: 1
 
