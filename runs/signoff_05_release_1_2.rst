@@ -34,6 +34,17 @@ The release runs on the same GDS printed, unchanged:
 .. code-block:: text
 
    SIGNOFF PASS cmu_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL genil_cmu (not signed off): 30 passed; failed: drc; not applicable: antenna, rebuilt, faults
+
+At a release a pending row does not hold, so the top's DRC row of the sign-off command's fault
+fails there, with the same 3,870 M4.W.3 markers. The [frozen] check, the goals, the levels and
+the record of runs/signoff.csv pass in the top's release run. The partition's release run took 69
+minutes beside the top's whole run, and the top's release run 70 minutes after it.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4172 s
+           fail rule/M4.W.3: 3870 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (53.19, 153.41) in genil_cmu, (53.50, 153.41) in genil_cmu, (54.99, 153.41) in genil_cmu and 3867 more; stock blocks have none
 
 .. list-table::
    :header-rows: 1

@@ -4,22 +4,24 @@ Genil-CMU is the telemetry and congestion management unit of a 32-port CXL switc
 
 ![Top level after routing](doc/layout_genil_cmu.png)
 
-The top after routing, drawn whole: the four partitions at the corners (red, the east pair mirrored), the source-table and throttle-queue memories on the spine (blue), and the M8 and M9 supply mesh. doc/layout_cmu_partition.png shows the partition. Both pictures are made by `make pictures` (flow/picture.py) from the GDS of the release run of 1.1 named below.
+The top after routing and the ECO of release 1.2, drawn whole: the four partitions at the corners (red, the east pair mirrored), the source-table and throttle-queue memories on the spine (blue), and the M8 and M9 supply mesh. doc/layout_cmu_partition.png shows the partition. Both pictures are made by `make pictures` (flow/picture.py) from the GDS of the release run of 1.2 named below.
 
 ## Targets and results
 
-**Not signed off.** Release 1.1 is the build of commit a57813e. In its release run the partition signs off (SIGNOFF PASS, and `signoff run --release` passes), and the top's whole run is OPEN on its DRC of the partitions' memories alone, a fault of the sign-off command (below). The top misses its locked share of the static drop (1.47% against 1.4%) once each partition draws its current at its landings, which the project's own check measures. Every figure below comes from that release run (`make signoff` from a clean checkout of commit a57813e, 2026-12-26, runs/signoff_04_release_1_1.rst and runs/signoff.csv) unless the last column names another run.
+**Not signed off.** Release 1.2 is the build of commit e822458: release 1.1 (commit a57813e) with one change of the top's register crossing, applied as an ECO on release 1.1's final database of the top. In its release run the partition signs off (SIGNOFF PASS, and `signoff run --release` passes), and the whole run of the ECO's top (signoff/genil_cmu_eco.toml) is OPEN on its DRC of the partitions' memories alone, a fault of the sign-off command (below), with its [frozen] check against release 1.1 passing. The top misses its locked share of the static drop (1.47% against 1.4%) once each partition draws its current at its landings, which the project's own check measures, as in release 1.1. Every figure below comes from that release run (`make signoff` from a clean checkout of commit e822458, 2026-12-27, runs/signoff_05_release_1_2.rst and runs/signoff.csv) unless the last column names another run.
 
-| target | limit | cmu_partition | genil_cmu | from |
+| target | limit | cmu_partition | genil_cmu (ECO) | from |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | OPEN, 28 passed, open: drc (tool) | whole runs |
-| release bars (`signoff run --release`) | pass | PASS, 29 passed | FAIL, 29 passed; failed: drc (its pending row does not hold at a release) | release runs on the same GDS |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | OPEN, 29 passed, open: drc (tool) | whole runs |
+| release bars (`signoff run --release`) | pass | PASS, 29 passed | FAIL, 30 passed; failed: drc (its pending row does not hold at a release) | release runs on the same GDS |
+| ECO against release 1.1 ([frozen]: ports, pins, pin order, outline, clock tree, placement) | kept | | pass; 1 cell added, 1 removed (listed), 0 moved, 11 nets changed | whole run, goals |
+| a register access executed and answered once across resets | pass | | `access_once` passes on the RTL and both netlists, fails on the frozen RTL | testbench, gatesim, `make eco-test-frozen` |
 | setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +8.3 ps | +42.2 ps | whole runs |
 | hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +6.7 ps | whole runs |
-| setup and hold across the hierarchy, every mode | >= 0 | | +6.2 / +8.0 ps, crossings +26.9 / +12.4 ps | `make flat-timing`, 15 sessions |
+| setup and hold across the hierarchy, every mode | >= 0 | | +6.2 / +8.0 ps, crossings +27.2 / +12.0 ps | `make flat-timing`, 15 sessions |
 | partition outputs' slew at SS, flat | <= 90% of 320 ps | | 72.5 ps | `make flat-timing` |
 | clock-pin slew, every mode and corner | <= 60 ps | 52.6 ps (SS) | 51.8 ps (SS) | `make clock-slew`, 27 runs |
-| router violations, antenna, wiring faults | 0 | 0, n/a, 0 | 0, n/a, 0 | whole runs |
+| router violations, antenna, wiring faults | 0 | 0, n/a, 0 | 0, n/a, 0 | whole runs, ECO stage |
 | DRC | no class beyond a stock block's | 0 | 3,870 of M4.W.3, all on the partitions' memory supply pins (tool: see below) | whole runs, `make drc-nested` |
 | slew, capacitance, fanout | Liberty's | pass | pass | whole runs |
 | static drop on each rail, sign-off command | 0.9% / 1.4% | 0.57% (VDD), 0.59% (VSS) | 0.94% (VDD), 0.92% (VSS), each partition tied to one node | whole runs |
@@ -32,37 +34,42 @@ The top after routing, drawn whole: the four partitions at the corners (red, the
 | histogram memories between the bump rows | outer column within the window | outer 28.08 to 171.84 um, inner 6.48 to 169.68 um (window 28.04 to 170.68 um) | | floorplan log, `make check-floorplan` |
 | scan chains, length spread | 16 and 8, <= 2% | 16 x 500-501, 0.2% | 8 x 378-379, 0.3% | `make check-floorplan` |
 | scan shift through all 72 chains | pass | | pass, 72 chains (broken case fails) | `make scan-shift` on the final netlists |
-| four-state reset check, equivalence | pass | pass | pass | `make reset-check`, `make equiv` |
-| synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 10,883 | whole runs (size check) |
+| four-state reset check, equivalence | pass | pass | pass, against the patched RTL | `make reset-check`, `make equiv` |
+| synthesized cells | 144,000 and 64,000 (locked) | 61,292 | 10,867 | whole runs (size check) |
 | events absorbed per cycle | 32 | 32.000 | | testbench `test=workload` |
 | depth sample to credit word | <= 12 cycles | 9 | | testbench `test=credit_latency` |
 | congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency` |
 | coverage, lines and branches | 90% | 98.5%, 99.1% | 98.3%, 97.1% | whole runs |
 | mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | whole runs |
-| hand-off views read back | all | 27 views of both levels pass | | `make handoff` on the release run's databases |
+| hand-off views read back | all | 27 views of both levels pass, the top's from the ECO | | `make handoff` on the release run's databases |
 
 ## What is closed and what is open
 
-Release 1.1 changes these since release 1.0 (commit c3c9261):
+Release 1.2 changes these since release 1.1 (commit a57813e):
 
-- The partition's outer histogram column stands between the first and last bump rows of the die, and the inner column keeps the gaps that the wires crossing it need and reaches into the south band instead (doc/plan.rst, *Corner bands*; review rows C1 to C4). The window is derived from the bump pitch and pad, the middle channel and the partition's height, which are now settings of the Makefile shared by both floorplans, the bump script and the floorplan check. The top's drop with the partitions drawn at their landings fell from 1.84% (VSS) and 1.54% (VDD) to 1.38% and 1.47%, and the sum of both levels' worst places from 2.53% to 2.16%.
-- Weighting the corner bands' M8 and M9 toward the far rail was built and measured, and not kept, since it raised the other rail (run record *Histogram columns between the bump rows*).
-- The testbench catches three of the six mutants that survived release 1.0. The other three change no pin, and doc/test.rst gives each with its reason.
+- The core side of the register crossing cleared its orphan flag only on a later response, so after a ring reset that cut an access the next access was executed twice (review row E1). The fix clears the flag when a response arrives or no access runs. The frozen RTL and testbench are unchanged, and the fix and the new test are patches in eco/ that `make eco` applies to a copy.
+- `make eco` synthesizes the patched top, finds the one register input whose function changed (`u_crossing.core_orphan`), matches its new input cone against the released top's routed netlist, and applies the difference to release 1.1's final database as a readable list: one OR4 added on filler sites beside the crossing, three gates rewired in place, one OA211 removed. Only the ten nets that gained or lost a pin were routed again, then fill, GDS and the top's views. The released top has no spare cells, so the change touches the base layers (doc/integration.rst, *Release 1.2*).
+- The ECO's own configuration (signoff/genil_cmu_eco.toml) keeps the top's locked limits, names the patched RTL and testbench, and holds a [frozen] table against release 1.1's final DEF: ports, pin shapes and order, outline, clock tree and placement kept, with the removed OA211 as its one exception. Its goals bound the cells added, removed and moved and the nets changed, and hold setup and hold at release 1.1's worst figures.
+- The testbench run `access_once` (in the run `ring_resets,access_once`, since the bench keeps twelve runs) checks at the pins that every register access is answered once and not executed twice, across ring resets, core resets and both, cut into reads and writes at every core cycle of an access (doc/test.rst, *Register accesses across resets*). It fails on the frozen RTL (`make eco-test-frozen`) and passes on the patched RTL and, in gate-level simulation, on its synthesized netlist and the ECO's netlist.
+- Interface notes: lowering `WEIGHT` under a deep queue wraps the 20-bit average until the accumulator settles, and the bound under which software may lower it; `ring_out_valid` is low from the first `clk_ring` edge of a ring reset (review row E2).
 
 Closed:
 
-- Specification (doc/plan.rst, with the corrected size, the drop budget, its current map and the corner bands, both workloads and the hand estimate), interface (doc/interface.rst), integration notes (doc/integration.rst), test notes with the chain table, the power windows and the mutants (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1, P1 to P5, B1 to B3 and C1 to C4).
-- RTL of both levels at full size, with `QUEUES_PER_PORT` at 8, frozen at commit 0a47c93.
-- Self-checking testbench with a reference model: twelve runs, all passing on the RTL and on both netlists of each level (gatesim), including a 10,000-cycle all-port phase and BIST with injected memory faults that must set exactly the faulty macros' flags. Both workloads are measured over their own windows, and BIST, with all 43 engines running, is the heavier at both levels.
-- Flow from synthesis to routed GDS at both levels: scan chains stitched by placement and ending in lockup latches, output buffers beside their pins, clock trees held under 60 ps at every pin, M7 at its maximum width landing on the partitions every 1.8 um a rail, a supply mesh on M8 and M9 with bumps on one centred 50 um grid, the histogram columns between the bump rows, and a routed ECO at the top.
-- The partition, signed off: SIGNOFF PASS in the release run, with its drop at 0.59% against 0.9%.
-- Hand-off views (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, each read back by `scripts/check_views.py`.
-- The project's own checks on the release run's layouts pass: flat timing in every mode and corner, clock-pin slew, scan shift through all 72 chains, the four-state reset check, equivalence, the floorplan and scan check, the nested DRC and the Vt count. The drop shares fail on the top's share alone (below).
+- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes (doc/integration.rst), test notes (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1, P1 to P5, B1 to B3, C1 to C4, E1 and E2).
+- RTL of both levels at full size, frozen at commit 0a47c93, with the crossing's fix of release 1.2 as a patch (eco/cmu_reg_crossing.patch).
+- Self-checking testbench with a reference model: twelve runs, all passing on the patched RTL and on both netlists of each level (gatesim), including a 10,000-cycle all-port phase, BIST with injected memory faults, and `access_once`.
+- Flow from synthesis to routed GDS at both levels, as for release 1.1, and the ECO stage on the top's final database.
+- The partition, signed off: SIGNOFF PASS in the release run of 1.2, and its release run passes.
+- The ECO of the top: its whole run is OPEN on the sign-off command's DRC fault alone, with its [frozen] check and every goal passing (runs/eco_01_register_crossing.rst).
+- Hand-off views (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, the top's from the ECO, each read back by `scripts/check_views.py`.
+- The project's own checks on the ECO's top pass: flat timing in every mode and corner, clock-pin slew, scan shift through all 72 chains, the four-state reset check, equivalence, the floorplan and scan check, the nested DRC and the Vt count. The drop shares fail on the top's share alone (below).
 
-Open (each has a row in signoff/pending):
+Open (each has a row in signoff/pending, or is listed here):
 
-- The top's drop share. With each partition drawing at each landing the current that its own run puts through it, the top reads 1.47% on VDD (over `u_part0`, above the inner histogram column's south end, and 1.42% to 1.44% over the outer column on the other copies) and 1.38% on VSS, against 1.4%. The sum of both levels' worst places with the reserve is 2.16% against 2.4%, and the worst partition cell with the top around it 2.06% with the reserve (2.58% at 1.25 times, against 3%). The sign-off command's own analysis joins every supply pin of a partition to one node and reads 0.94%.
+- The top's drop share, unchanged by the ECO. With each partition drawing at each landing the current that its own run puts through it, the top reads 1.47% on VDD (over `u_part0`, above the inner histogram column's south end, and 1.42% to 1.44% over the outer column on the other copies) and 1.38% on VSS, against 1.4%. The sum of both levels' worst places with the reserve is 2.16% against 2.4%, and the worst partition cell with the top around it 2.06% with the reserve (2.58% at 1.25 times, against 3%). The sign-off command's own analysis joins every supply pin of a partition to one node and reads 0.94%.
 - The top's DRC sample has 3,870 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d in this release run, same result), and `make drc-nested` stands in.
+- The ECO's goal on timing holds release 1.1's worst setup and hold, but not every path alone: a one-off per-endpoint comparison found endpoints outside the fan-out of the rerouted nets up to 0.9 ps worse in setup (76.7 ps or more left) and 0.2 ps in hold (12.1 ps or more left), most likely from the new wires' coupling (runs/eco_01_register_crossing.rst).
+- `access_once` tells two executions from one by the answer time at the pins, one ring cycle apart for a partition access, because the bench may not reach inside the design. A second execution of the cut access itself can't be seen at the pins.
 - Three surviving mutants of the top change no pin (doc/test.rst, *Mutants*); the bars pass with them.
 
 ## Building
@@ -73,10 +80,12 @@ make route        # partition, its views, then the top, to routed DEF, ODB and G
 make pictures reports
 make handoff      # hand-off views in build/handoff, read back
 make ci           # the test command: what CI runs (see .ci/run)
-make signoff      # every level from the sources to GDS, the sign-off command on both levels, and the own checks
+make eco          # release 1.2's patches applied to a copy, and the ECO on the top's final database
+make eco-test-frozen   # the new test against the frozen RTL, which must fail it
+make signoff      # every level from the sources to GDS and the ECO, the sign-off command on the partition and the ECO's top, and the own checks on the ECO's top
 ```
 
-Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD (its timer, and its drop solver for `make ir-landings`), and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu.toml`. Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures. Its drop analysis of the top joins every supply pin of a partition to one node, so `make ir-landings` analyses the top again with each partition drawing at each landing the current of its own run, by the same solver.
+Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD (its timer, and its drop solver for `make ir-landings`), and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu_eco.toml` for the top of release 1.2 (`signoff/genil_cmu.toml` signs off release 1.1's top). Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures. Its drop analysis of the top joins every supply pin of a partition to one node, so `make ir-landings` analyses the top again with each partition drawing at each landing the current of its own run, by the same solver.
 
 ## Layout of the repository
 
@@ -84,6 +93,7 @@ Results go to `build/` (a plain folder, or a link to a cache folder, never commi
 |---|---|
 | rtl/ | SystemVerilog, one module per file; rtl/models/ holds behavioural models of the memories with the kit's pin names and injectable faults |
 | tb/ | testbench and reference model; tb/run.sh builds and runs it (`--faults` runs each memory fault alone) |
+| eco/ | release 1.2's patches of the RTL and the testbench, applied to a copy by `make eco` |
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages in Tcl, one script per stage, the supply grids, bump and landing sources, and the hand-off views |
 | tools/ | tool command lines, synthesis script, hooks and tool notes |
