@@ -701,6 +701,57 @@ $(SCAN_DIR)/broken.pass: $(SCAN_CASE).v $(SCAN_CASE).chains $(SCAN_CELLS) $(SCAN
 	@sed -n '/^failed/,$$p' $(SCAN_DIR)/broken.log
 	@touch $@
 
+# SCAN TEST PATTERNS
+# The generator reads the final netlists with the kit's Liberty, traces the chains and holds them
+# to the flow's reports, and writes the patterns, both fault lists and the figures. The partition's
+# set takes its inputs at X and observes none of its outputs, as they are at the top, so that it
+# applies unchanged to all four copies. The top's set targets the top's own cells with the four
+# partitions' netlists in place. The seed is fixed, and the results do not depend on the count of
+# processes, so that a run repeats exactly.
+ATPG_DIR := build/atpg
+ATPG_THREADS ?= 8
+ATPG_SEED ?= 1
+ATPG_FILES := $(wildcard scripts/atpg/*.py scripts/atpg/*.cpp)
+ATPG_RUN = python3 scripts/atpg/atpg.py --liberty $(LIBS_TT) $(MACRO_LIBS) --threads $(ATPG_THREADS) \
+  --seed $(ATPG_SEED)
+
+.PHONY: atpg atpg-targets atpg-cases
+atpg: $(ATPG_DIR)/partition/summary.json $(ATPG_DIR)/top/summary.json
+
+$(ATPG_DIR)/partition.stamp: $(PART_DIR)/final.v $(PART_DIR)/final.chains.list $(ATPG_FILES) FORCE
+	$(call stamp,$(ATPG_SEED))
+$(ATPG_DIR)/partition/summary.json: $(ATPG_DIR)/partition.stamp
+	@rm -rf $(@D)
+	@echo "atpg: $(PARTITION), inputs at X"
+	@$(ATPG_RUN) --top $(PARTITION) --netlist $(PART_DIR)/final.v --chains $(PART_DIR)/final.chains.list \
+	  --boundary x --stuck-clocks clk_core --out $(@D) > $(ATPG_DIR)/partition.log 2>&1 \
+	  || { tail -n 20 $(ATPG_DIR)/partition.log; exit 1; }
+	@sed -n '/^Scan test patterns/,$$p' $(ATPG_DIR)/partition.log
+
+$(ATPG_DIR)/top.stamp: $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.chains.list $(PART_DIR)/final.v \
+  $(PART_DIR)/final.chains.list $(ATPG_FILES) FORCE
+	$(call stamp,$(ATPG_SEED))
+$(ATPG_DIR)/top/summary.json: $(ATPG_DIR)/top.stamp
+	@rm -rf $(@D)
+	@echo "atpg: $(TOP) with $(PARTITION) in place"
+	@$(ATPG_RUN) --top $(TOP) --netlist $(CHECK_TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
+	  --chains $(PART_DIR)/final.chains.list:0,16,32,48 --chains $(CHECK_TOP_DIR)/final.chains.list \
+	  --target-exclude $(PARTITION) --hold rst_core_n=1,rst_ring_n=1,trst_n=1 --out $(@D) \
+	  > $(ATPG_DIR)/top.log 2>&1 \
+	  || { tail -n 20 $(ATPG_DIR)/top.log; exit 1; }
+	@sed -n '/^Scan test patterns/,$$p' $(ATPG_DIR)/top.log
+
+# Stuck-at test coverage of 99% at each level and for the block, transition test coverage of 90%
+# in the clk_core domain.
+atpg-targets: atpg
+	@python3 scripts/atpg/targets.py --partition $(ATPG_DIR)/partition/summary.json \
+	  --top $(ATPG_DIR)/top/summary.json | tee $(ATPG_DIR)/targets.txt; exit $${PIPESTATUS[0]}
+
+# Small circuits whose every fault class was worked out by hand. The generator must give each
+# fault exactly its listed class, and the planted copy, with one class changed, must fail.
+atpg-cases:
+	@python3 tests/atpg_cases/run.py
+
 # SIGN-OFF
 # Every level from the sources to GDS and the ECO, the sign-off command on the partition and then
 # on the ECO's top, and the project's own checks on the ECO's top and its RTL. A check that fails
