@@ -28,9 +28,10 @@ define copy_view
 	@cp $(1) $@
 endef
 
-.PHONY: handoff check-views
-handoff: $(part_views) $(top_views)
+.PHONY: handoff check-views check-stil
+handoff: $(part_views) $(top_views) $(stil_views)
 	@$(check_views)
+	@$(check_stil)
 
 # PARTITION
 $(PART_HANDOFF)/$(PARTITION).gds: $(PART_DIR)/final.gds
@@ -96,6 +97,25 @@ $(TOP_HANDOFF)/$(TOP)_%.spef: $(TOP_HANDOFF)/spef.stamp
 	@sed -E '$(spef_escape)' $@.raw > $@
 	@rm $@.raw
 
+# SCAN PATTERNS
+# Both sets are written at the top's pins. The partition's patterns load the chains of every copy
+# alike, with the top's own chains loaded with 0 and not compared.
+PART_COPIES := 0,16,32,48
+PART_STIL := $(TOP_HANDOFF)/$(TOP)_scan_partition.stil
+TOP_STIL := $(TOP_HANDOFF)/$(TOP)_scan_top.stil
+stil_views := $(PART_STIL) $(TOP_STIL)
+
+$(PART_STIL): $(ATPG_DIR)/partition/summary.json $(TOP_HANDOFF)/$(TOP).v $(HANDOFF_TOP_DIR)/final.chains \
+  scripts/stil_write.py
+	@echo "scan patterns: $(PARTITION) set"
+	@$(PYTHON_EXE) scripts/stil_write.py --set partition --copies $(PART_COPIES) \
+	  --patterns $(ATPG_DIR)/partition/patterns.txt --netlist $(TOP_HANDOFF)/$(TOP).v --top $(TOP) \
+	  --chains $(HANDOFF_TOP_DIR)/final.chains --out $@
+$(TOP_STIL): $(ATPG_DIR)/top/summary.json $(TOP_HANDOFF)/$(TOP).v scripts/stil_write.py
+	@echo "scan patterns: $(TOP) set"
+	@$(PYTHON_EXE) scripts/stil_write.py --set top --patterns $(ATPG_DIR)/top/patterns.txt \
+	  --netlist $(TOP_HANDOFF)/$(TOP).v --top $(TOP) --out $@
+
 # READ-BACK CHECK
 # Each view is read back against its routed database. The top's netlist, Liberty and SDC are
 # read with the partition's views from the same hand-off.
@@ -106,6 +126,20 @@ check_views = echo "read-back check: $(PARTITION) and $(TOP)" && mkdir -p $(HAND
   --level $(TOP) $(TOP_HANDOFF) $(HANDOFF_TOP_DIR)/final.odb | tee $(HANDOFF)/check.txt
 check-views:
 	@$(check_views)
+
+# Each STIL file is read back against the hand-off's netlist, the chain reports of both levels and
+# the generator's run. Both files are checked before the recipe fails.
+stil_reports := --chains $(PART_DIR)/final.chains:$(PART_COPIES) --chains $(HANDOFF_TOP_DIR)/final.chains
+check_stil = echo "read-back check: scan patterns" && mkdir -p $(HANDOFF) && { status=0; \
+  $(PYTHON_EXE) scripts/check_stil.py --stil $(PART_STIL) --set partition --copies $(PART_COPIES) \
+    --patterns $(ATPG_DIR)/partition/patterns.txt --summary $(ATPG_DIR)/partition/summary.json \
+    --netlist $(TOP_HANDOFF)/$(TOP).v --top $(TOP) $(stil_reports) || status=1; \
+  $(PYTHON_EXE) scripts/check_stil.py --stil $(TOP_STIL) --set top \
+    --patterns $(ATPG_DIR)/top/patterns.txt --summary $(ATPG_DIR)/top/summary.json \
+    --netlist $(TOP_HANDOFF)/$(TOP).v --top $(TOP) $(stil_reports) || status=1; \
+  exit $$status; } | tee $(HANDOFF)/check_stil.txt
+check-stil:
+	@$(check_stil)
 
 # The check's own cases hold a few views of a small block, against a file of the database's facts.
 VIEWS_CASE ?= tests/cases/views_case

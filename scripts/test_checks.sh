@@ -176,6 +176,36 @@ expect 2 "FAIL gds          views_case: bounding box (0.000, 0.000) to (12.000, 
 expect 2 "FAIL lef          views_case: $cases/views_outline/views_case.lef is missing" make -s --no-print-directory check-views-case VIEWS_CASE=$cases/views_outline VIEWS_KINDS=lef
 expect 2 "FAIL lib ss       views_case: the router did not run" make -s --no-print-directory check-views-case PNR_TOOL=$cases/views_absent_router VIEWS_KINDS=lib
 
+# SCAN PATTERNS IN STIL
+# A small top of five chains (two partition copies of two chains and one chain of its own). A chain
+# one flop too long, a file one pattern short of its run and a statement outside the written subset
+# must fail, and so must a file that is not there.
+stil_case() { local set=$1 stil=$2; shift 2; python3 scripts/check_stil.py --stil $cases/$stil --netlist $cases/stil_small.v \
+  --top stil_small --chains $cases/stil_small_part.chains:0,2 --chains $cases/stil_small_top.chains --set $set "$@"; }
+stil_written=${TMPDIR:-/tmp}/stil_case_top.stil
+expect 0 "3 patterns, 5 chains up to 4 bits" python3 scripts/stil_write.py --set top \
+  --patterns $cases/stil_small_top_patterns.txt --netlist $cases/stil_small.v --top stil_small --out $stil_written
+expect 0 "check stil: PASS" python3 scripts/check_stil.py --stil $stil_written --netlist $cases/stil_small.v --top stil_small \
+  --chains $cases/stil_small_part.chains:0,2 --chains $cases/stil_small_top.chains --set top --patterns $cases/stil_small_top_patterns.txt
+expect 0 "check stil: PASS" stil_case top stil_small_top.stil --patterns $cases/stil_small_top_patterns.txt
+expect 0 "check stil: PASS" stil_case partition stil_small_part.stil --patterns $cases/stil_small_part_patterns.txt --copies 0,2
+expect 1 "chain 1 has ScanLength 5, tests/cases/stil_small_part.chains gives 4" \
+  stil_case top stil_small_top_chain_length.stil --patterns $cases/stil_small_top_patterns.txt
+expect 1 "2 patterns in the STIL against 3 in tests/cases/stil_small_top_patterns.txt" \
+  stil_case top stil_small_top_missing_pattern.stil --patterns $cases/stil_small_top_patterns.txt
+expect 1 "unparsed statement in Pattern: Loop 2" stil_case top stil_small_top_unparsed.stil --patterns $cases/stil_small_top_patterns.txt
+expect 1 "cannot read tests/cases/stil_small_absent.stil" stil_case top stil_small_absent.stil --patterns $cases/stil_small_top_patterns.txt
+
+# SCAN PATTERN TARGETS
+# A partition set one detection short of 99% stuck-at test coverage must miss, and a summary with
+# no figures must fail.
+expect 1 "atpg targets: MISSED partition stuck" python3 scripts/atpg/targets.py \
+  --partition $cases/atpg_targets_partition_short.json --top $cases/atpg_targets_top.json
+expect 1 "atpg targets: FAIL, tests/cases/atpg_targets_absent.json can't be read" python3 scripts/atpg/targets.py \
+  --partition $cases/atpg_targets_absent.json --top $cases/atpg_targets_top.json
+expect 0 "atpg targets: PASS" python3 scripts/atpg/targets.py \
+  --partition $cases/atpg_targets_partition.json --top $cases/atpg_targets_top.json
+
 if [ "$errors" -ne 0 ]; then
   echo "$errors cases did not end as expected"
   exit 1
