@@ -1563,7 +1563,6 @@ class Generator:
         circuit = self.circuit
         rng = np.random.default_rng(self.args.seed + 7)
         sample = [number for number in range(len(self.patterns)) if number < 32 or number % 50 == 0]
-        sampled = set(sample)
         # shift-affecting sites are left out: forcing them would break the chains themselves
         critical = np.zeros(len(self.base_types), dtype=np.uint8)
         for node in list(self.critical) + list(self.scan_path):
@@ -1585,48 +1584,51 @@ class Generator:
                 detected_pool.append(fault)
             elif faults.cls[fault] != "DS" and fault not in first and fault not in possible:
                 quiet_pool.append(fault)
+        # Faults are drawn at random, and one whose fan-out cone meets those of the faults already
+        # drawn into every group is passed over, so that a few simulations force them all.
         wanted = self.args.inject // 2
-        chosen = []
-        for pool in (detected_pool, quiet_pool):
-            picks = rng.permutation(len(pool))[:wanted]
-            chosen.extend(pool[position] for position in sorted(picks))
         view = self.loc if self.loc is not None else self.views[0]
         offset = getattr(view, "offset", 0)
-        groups = []
+        groups = [set() for _ in range(self.args.inject_groups)]
         lines = []
-        for fault in chosen:
-            node = faults.node[fault]
-            starts = [node] if faults.model[fault].startswith("sa") else [node + offset]
-            if faults.model[fault].startswith("sa") and offset:
-                starts.append(node + offset)
-            mark = np.zeros(view.nodes, dtype=np.uint8)
-            self.engine.fanout_cone(view.handle, len(starts), np.array(starts, dtype=np.int32), mark)
-            cone = set(np.nonzero(mark)[0].tolist())
-            observed = set()
-            for view_item in self.views:
-                for strobe, identity in zip(view_item.strobes, view_item.identities):
-                    if int(strobe) in cone:
-                        observed.add(identity)
-            for position, group in enumerate(groups):
-                if not (group & cone):
-                    group |= cone
+        passed_over = 0
+        for pool in (detected_pool, quiet_pool):
+            taken = 0
+            for position in rng.permutation(len(pool)):
+                if taken == wanted:
                     break
-            else:
-                groups.append(set(cone))
-                position = len(groups) - 1
-            names = []
-            for kind, item in sorted(observed, key=str):
-                if kind == "flop":
-                    chain, place = self.chain_of[item]
-                    names.append(f"{self.chains[chain]['scan_in'][8:-1]}:{place}")
-                else:
-                    names.append(f"o:{item}")
-            pattern = first.get(fault, -1)
-            lines.append(f"{position} {faults.model[fault]} {self.site_name(fault)} {faults.cls[fault]} "
-                         f"{pattern if pattern >= 0 else '-'} {','.join(names) if names else '-'}")
+                fault = pool[position]
+                node = faults.node[fault]
+                starts = [node] if faults.model[fault].startswith("sa") else [node + offset]
+                if faults.model[fault].startswith("sa") and offset:
+                    starts.append(node + offset)
+                mark = np.zeros(view.nodes, dtype=np.uint8)
+                self.engine.fanout_cone(view.handle, len(starts), np.array(starts, dtype=np.int32), mark)
+                cone = set(np.nonzero(mark)[0].tolist())
+                group = next((number for number, members in enumerate(groups) if not (members & cone)), None)
+                if group is None:
+                    passed_over += 1
+                    continue
+                groups[group] |= cone
+                taken += 1
+                observed = set()
+                for view_item in self.views:
+                    for strobe, identity in zip(view_item.strobes, view_item.identities):
+                        if int(strobe) in cone:
+                            observed.add(identity)
+                names = []
+                for kind, item in sorted(observed, key=str):
+                    if kind == "flop":
+                        chain, place = self.chain_of[item]
+                        names.append(f"{self.chains[chain]['scan_in'][8:-1]}:{place}")
+                    else:
+                        names.append(f"o:{item}")
+                pattern = first.get(fault, -1)
+                lines.append(f"{group} {faults.model[fault]} {self.site_name(fault)} {faults.cls[fault]} "
+                             f"{pattern if pattern >= 0 else '-'} {','.join(names) if names else '-'}")
         (folder / "injection.txt").write_text("# group model site class pattern observe\n" + "\n".join(lines) + "\n")
-        log(f"injection: {len(chosen)} faults in {len(groups)} groups ({len(detected_pool)} detected and "
-            f"{len(quiet_pool)} others to draw from)")
+        log(f"injection: {len(lines)} faults in {len(groups)} groups, {passed_over} passed over "
+            f"({len(detected_pool)} detected and {len(quiet_pool)} others to draw from)")
 
     # RUN
     def run(self):
@@ -1703,6 +1705,7 @@ def main():
     parser.add_argument("--retry-conflicts", type=int, default=20000)
     parser.add_argument("--time-limit", type=float, default=7200)
     parser.add_argument("--inject", type=int, default=100)
+    parser.add_argument("--inject-groups", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True)
