@@ -713,7 +713,7 @@ ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 ATPG_FILES := $(wildcard scripts/atpg/*.py scripts/atpg/*.cpp)
 ATPG_RUN = python3 scripts/atpg/atpg.py --liberty $(LIBS_TT) $(MACRO_LIBS) --threads $(ATPG_THREADS) \
-  --seed $(ATPG_SEED)
+  --seed $(ATPG_SEED) --time-limit 14400
 
 .PHONY: atpg atpg-targets atpg-cases
 atpg: $(ATPG_DIR)/partition/summary.json $(ATPG_DIR)/top/summary.json

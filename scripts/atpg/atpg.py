@@ -1136,8 +1136,10 @@ class Generator:
         context = multiprocessing.get_context("fork")
         chunk = self.args.chunk
         with context.Pool(self.args.threads) as pool:
-            for budget, label in ((self.args.conflicts, "deterministic phase"),
-                                  (self.args.retry_conflicts, "retry of aborted faults")):
+            passes = [(self.args.conflicts, "deterministic phase")]
+            if self.args.retry_conflicts > 0:
+                passes.append((self.args.retry_conflicts, "retry of aborted faults"))
+            for budget, label in passes:
                 if label.startswith("retry"):
                     flush()
                     pending = [fault for fault in self.representatives
@@ -1702,7 +1704,7 @@ def main():
     parser.add_argument("--random-stop", type=int, default=16)
     parser.add_argument("--chunk", type=int, default=2048)
     parser.add_argument("--conflicts", type=int, default=2000)
-    parser.add_argument("--retry-conflicts", type=int, default=20000)
+    parser.add_argument("--retry-conflicts", type=int, default=0, help="retry aborted faults with this limit")
     parser.add_argument("--time-limit", type=float, default=7200)
     parser.add_argument("--inject", type=int, default=100)
     parser.add_argument("--inject-groups", type=int, default=2)
