@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROL
-# Capture pulses run at full rate with the scan multiplexers on D and the reset synchronizers bypassed.
+# Capture takes D at every scan flop and pulses one clock, clk_core twice at 709 ps for launch-on-capture.
+# test_mode holds the asynchronous resets of the reset synchronizers and the TAP off, and their flops are scanned.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

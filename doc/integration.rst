@@ -129,10 +129,14 @@ Scan and test
      - 1
      - 1
      - ``clk_core``, ``clk_ring`` and ``tck`` driven from one tester clock at 10 ns
-   * - capture
+   * - stuck-at capture
      - 1
      - 0
-     - functional clocks at full rate
+     - one pulse of ``clk_core``, ``clk_ring`` or ``tck``, the other two held at 0
+   * - launch-on-capture
+     - 1
+     - 0
+     - two ``clk_core`` pulses 709 ps apart, ``clk_ring`` and ``tck`` held at 0
    * - functional, BIST, test port
      - 0
      - 0
@@ -201,6 +205,11 @@ Hand-off views
    * - SDC
      - each level, one per mode
      - constraints behind the Liberty views and for flat timing
+   * - scan patterns, STIL (IEEE 1450)
+     - two sets at the top's pins: the partition's set, which loads all four copies alike, and the top's set
+     - production scan test (*Genil-CMU test notes*, section "Scan patterns")
+
+Each STIL file is read back (``scripts/check_stil.py``): its signals must equal the top's ports, every chain's length the flow's chain report, and its pattern count and every load, unload, forced and strobed bit the generator's run. In the partition's set the top's own chains are loaded with 0 and not compared, and the top's functional inputs are held at 0. Scan data is written in shift order, and a chain shorter than the longest (501) takes its data in the last cycles of a load and gives its unload in the first cycles.
 
 The kit has one extraction rule set, so the SPEF files of the three corners hold the same parasitics. The SDC files take their port budgets from the mean clock arrival with a helper of the sign-off installation (``/opt/signoff/sdc.tcl``), which the receiving flow needs too. The SRAM models in the kit are typical only, so the timing of paths through a macro in the Liberty views is an estimate at every corner. The top's timing model leaves out exceptions given with ``-through`` or ``-to``.
 

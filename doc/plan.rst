@@ -82,9 +82,14 @@ The three clocks are asynchronous to each other in every mode except ``shift``.
      - all three at 10 ns from one tester clock
      - 1
      - 1
-   * - ``capture``
+   * - ``capture``, stuck-at
      - both
-     - functional periods
+     - one pulse on one of ``clk_core``, ``clk_ring`` and ``tck``, with the other two held at 0
+     - 0
+     - 1
+   * - ``capture``, launch-on-capture
+     - both
+     - two ``clk_core`` pulses 709 ps apart, with ``clk_ring`` and ``tck`` held at 0
      - 0
      - 1
    * - ``mbist``
@@ -98,7 +103,7 @@ The three clocks are asynchronous to each other in every mode except ``shift``.
      - 0
      - 0
 
-Because all clocks share one source in ``shift``, the lockup paths between domains are timed there.
+Because all clocks share one source in ``shift``, the lockup paths between domains are timed there. A capture pulses one clock, because the crossings hold no order between edges of different clocks, and 132 flops of the top would otherwise capture differently from die to die (review row T2). Both capture procedures are timed in the ``capture`` mode, whose constraints keep each clock at its functional period.
 
 Resets
 ------
@@ -461,6 +466,8 @@ The design is fully scanned. The reset synchronizers and the asynchronous-reset 
 - Chains are ordered by placement after the first global placement, and their lengths at each level differ by at most 2%. The lengths are to be measured when the chains are stitched.
 - Every chain ends in a lockup latch before its ``scan_out``, and a top chain also gets one at each change of clock domain. At the top the end latch is needed for hold: a chain that ends on a ``tck`` flop launches 0.14 ns earlier than the ``clk_core`` registers that the output budget counts from, and missed output hold in ``shift`` by 11 ps at FF without it.
 - A shift simulation passes a pattern through every chain of the final netlist.
+- Scan test targets: stuck-at test coverage of at least 99% at each level and for the block, and transition test coverage of at least 90% for the ``clk_core`` domain, launch on capture. Test coverage counts detected faults and half of the possibly detected ones over all faults less those proven untestable by structure.
+- Patterns come from our own generator from release 1.3 on. Stuck-at patterns pulse ``clk_core``, ``clk_ring`` or ``tck`` alone, and launch-on-capture transition patterns pulse ``clk_core`` twice at 709 ps with the other clocks held (T2). The macros are X sources whose inputs are not observed, and the faults lost there are reported by memory and by class (T1).
 
 Memory BIST
 ~~~~~~~~~~~

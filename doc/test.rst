@@ -389,26 +389,34 @@ Two pins control test. ``test_mode`` is held at 1 for every scan pattern. It hol
 .. list-table::
    :header-rows: 1
 
-   * - phase
+   * - procedure
      - ``scan_en``
      - ``test_mode``
-     - ``clk_core``
-     - ``clk_ring``
-     - ``tck``
+     - clocks pulsed
+     - clocks held at 0
    * - shift
      - 1
      - 1
-     - 10 ns (100 MHz)
-     - 10 ns, the same tester clock
-     - 10 ns, the same tester clock
-   * - capture
+     - ``clk_core``, ``clk_ring`` and ``tck`` together, 10 ns (100 MHz) from one tester clock
+     - none
+   * - stuck-at capture
      - 0
      - 1
-     - 709 ps
-     - 4 ns
-     - 20 ns
+     - one pulse on exactly one of ``clk_core``, ``clk_ring`` and ``tck``
+     - the other two
+   * - launch-on-capture
+     - 0
+     - 1
+     - ``clk_core``, two pulses 709 ps apart
+     - ``clk_ring`` and ``tck``
 
-In shift one tester clock drives all three clock pins, and the paths between the three domains, lockup latches included, are timed for it (``constraints/genil_cmu_shift.sdc``). The tester strobes ``scan_out`` late in the 10 ns cycle, because a partition chain ends in a lockup latch that opens on the falling edge. In capture the clocks run at their functional periods with ``scan_en`` at 0, so the clock gates follow their functional enables and the macros can be accessed (``constraints/genil_cmu_capture.sdc``). The resets may be changed only while the clocks are stopped. The partition alone is timed the same way with ``clk_core`` at 10 ns in shift and 709 ps in capture (``constraints/cmu_partition_shift.sdc`` and ``cmu_partition_capture.sdc``).
+In shift one tester clock drives all three clock pins, and the paths between the three domains, lockup latches included, are timed for it (``constraints/genil_cmu_shift.sdc``). The tester strobes ``scan_out`` late in the 10 ns cycle, because a partition chain ends in a lockup latch that opens on the falling edge.
+
+A capture pulses one clock. Outside shift the three clocks are asynchronous, their trees are built apart, and the paths between them are bounded only by a maximum delay with hold cut. If two clocks were pulsed in one capture, the crossing's held buses, the first stages of the synchronizers between domains and the TAP's capture of the BIST fail flags (132 flops, review row T2) could take their values in either order from die to die. With one clock, a flop fed from another domain captures the value that shift loaded into its source. With ``scan_en`` at 0 the clock gates follow their functional enables and the macros can be read and written. The memory wrappers have no test path, so the pattern generator treats each macro as an X source whose inputs are not observed (review row T1). Capture is timed at the functional periods (``constraints/genil_cmu_capture.sdc``), which covers the 709 ps launch-on-capture pair. The partition alone is timed the same way with ``clk_core`` at 10 ns in shift and 709 ps in capture (``constraints/cmu_partition_shift.sdc`` and ``cmu_partition_capture.sdc``).
+
+In a stuck-at capture the functional inputs are forced to the pattern's values after the load and before the pulse, and the outputs are strobed once they have settled, also before the pulse. In a launch-on-capture pattern the inputs keep the values they had at the end of the load through both pulses, and the outputs are not strobed, because a tester cannot time them at 709 ps. Only the flops carry the result there.
+
+``rst_core_n``, ``rst_ring_n`` and ``trst_n`` reach nothing but the gates through which ``test_mode`` holds their asynchronous effect off. They are therefore ordinary inputs, held at 1 in every procedure, and scan does not test them. Among the outputs, ``thr_data[127:62]`` is tied to 0 in every mode, so it carries no fault, and a stuck-at pattern expects 0 there.
 
 Scan chains
 -----------
