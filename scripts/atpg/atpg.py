@@ -1371,6 +1371,16 @@ class Generator:
             elif faults.cls[fault] in ("DS", None, "target"):
                 faults.cls[fault] = "ND"
         self.contradictions = contradictions
+
+        # A transition that no scan cell can launch comes from held inputs or constants alone.
+        states = np.array([self.circuit.state[index] for index in self.chain_of], dtype=np.int32)
+        launched = np.zeros(len(self.base_types), dtype=np.uint8)
+        self.engine.fanout_cone(self.base, len(states), states, launched)
+        for fault in self.representatives:
+            node = faults.node[fault]
+            if (not faults.model[fault].startswith("sa") and node >= 0 and not launched[node]
+                    and faults.cls[fault] == "AP" and faults.cause[fault] != "clock"):
+                faults.cls[fault], faults.cause[fault] = "AP", "procedure:inputs_held"
         if contradictions:
             log("faults classed untestable were detected: " + ", ".join(f"{key} {value}" for key, value in
                                                                        contradictions.items()))
