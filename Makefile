@@ -752,9 +752,108 @@ atpg-targets: atpg
 atpg-cases:
 	@python3 tests/atpg_cases/run.py
 
+# ATPG CHECK
+# A sample of the generated patterns (the first 32 and every 50th) is shifted through the real chains
+# of the final netlists in Icarus, with the same cell and macro models as the scan shift, and every
+# known unload and output bit must match. The partition's set runs on the partition and, unchanged,
+# on the top in all four copies; the top's set runs on the top. Each group of injected faults runs
+# the sample once more and must miscompare exactly as injection.txt states. The hand case must pass,
+# its flipped copy and its wrong fault list must fail. One run of the partition's sample takes about
+# half an hour at 12 processes, the top several hours, so the target is not part of ci.
+ATPG_CHECK_DIR := build/atpg_check
+ATPG_CHECK_JOBS ?= 12
+ATPG_CHECK_CELLS := $(ATPG_CHECK_DIR)/asap7_cells.v
+ATPG_CHECK_MACROS := $(ATPG_CHECK_DIR)/macro_models.v
+ATPG_CHECK_FILES := $(wildcard tests/atpg_check/*.py tests/atpg_check/*.sv)
+ATPG_CHECK_CASE := tests/cases/atpg_check_case
+ATPG_CHECK = python3 tests/atpg_check/run.py --models $(ATPG_CHECK_CELLS) --models $(ATPG_CHECK_MACROS) \
+  --jobs $(ATPG_CHECK_JOBS)
+
+.PHONY: atpg-check atpg-check-case
+atpg-check: atpg-check-case $(foreach run,partition partition_top top,$(ATPG_CHECK_DIR)/$(run).pass)
+atpg-check-case: $(ATPG_CHECK_DIR)/case.pass $(ATPG_CHECK_DIR)/wrong.pass
+
+$(ATPG_CHECK_CELLS): tests/scan_shift/cell_models.sh tests/reset_check/cell_models.sh
+	@$< $@
+
+$(ATPG_CHECK_MACROS): $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	@sed '/^\s*specify\b/,/^\s*endspecify\b/d' $^ > $@
+
+# The copy with one flipped bit, which the first run writes, must fail on that bit alone.
+$(ATPG_CHECK_DIR)/case.pass: $(addprefix $(ATPG_CHECK_CASE).,v patterns injection) $(ATPG_CHECK_CELLS) \
+  $(ATPG_CHECK_MACROS) $(ATPG_CHECK_FILES) FORCE
+	@rm -rf $@ $(@:.pass=) $(@:.pass=)_flipped
+	@echo "atpg check: $(ATPG_CHECK_CASE).v"
+	@$(ATPG_CHECK) --top atpg_case --netlist $(ATPG_CHECK_CASE).v --patterns $(ATPG_CHECK_CASE).patterns \
+	  --inject $(ATPG_CHECK_CASE).injection --negative --flip 50:0:3 --out $(@:.pass=) > $(@:.pass=.log) 2>&1 \
+	  || { tail -n 30 $(@:.pass=.log); exit 1; }
+	@if $(ATPG_CHECK) --top atpg_case --netlist $(ATPG_CHECK_CASE).v --patterns $(@:.pass=)/negative/patterns.txt \
+	  --out $(@:.pass=)_flipped > $(@:.pass=)_flipped.log 2>&1; then \
+	  echo "atpg check: the copy with a flipped bit passed"; exit 1; fi
+	@[ "$$(cat $(@:.pass=)_flipped/failures.txt)" = \
+	  "good machine: pattern 50 chain 0 position 3 expected 0 got 1" ] \
+	  || { echo "atpg check: the flipped copy failed for another reason"; tail -n 20 $(@:.pass=)_flipped.log; exit 1; }
+	@grep -E '^atpg check: (good machine|negative case|group [0-9]+:|PASS)' $(@:.pass=.log)
+	@touch $@
+
+# The stem fault's list lacks two strobes of its net's other branches, a tied fault is called DS,
+# and a detected fault is called ND.
+$(ATPG_CHECK_DIR)/wrong.pass: $(ATPG_CHECK_CASE).v $(ATPG_CHECK_CASE).patterns $(ATPG_CHECK_CASE)_wrong.injection \
+  $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATPG_CHECK_FILES) FORCE
+	@rm -rf $@ $(@:.pass=)
+	@echo "atpg check: $(ATPG_CHECK_CASE)_wrong.injection, which must fail"
+	@if $(ATPG_CHECK) --top atpg_case --netlist $(ATPG_CHECK_CASE).v --patterns $(ATPG_CHECK_CASE).patterns \
+	  --inject $(ATPG_CHECK_CASE)_wrong.injection --out $(@:.pass=) > $(@:.pass=.log) 2>&1; then \
+	  echo "atpg check: the wrong fault list passed"; exit 1; fi
+	@f=$(@:.pass=)/failures.txt; \
+	  grep -q '^group 0: pattern 1 chain 1 position 2 expected 0 got 1 is outside' $$f \
+	  && grep -q '^group 0: pattern 1 output out_z expected 1 got 0 is outside' $$f \
+	  && grep -q '^group 1: sa1 u_test/A (DS, pattern 0) does not miscompare on its pattern' $$f \
+	  && grep -q '^group 2: sa0 u_or/A (ND) miscompares 2 times' $$f \
+	  && [ $$(grep -c . $$f) = 9 ] \
+	  || { echo "atpg check: the wrong fault list failed for another reason"; cat $$f; exit 1; }
+	@echo "atpg check: the wrong fault list failed as it should"
+	@touch $@
+
+# A pattern set older than its netlist fails the check: run the generator first.
+$(ATPG_CHECK_DIR)/partition.pass: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATPG_CHECK_FILES) FORCE
+	@rm -rf $@ $(@:.pass=)
+	@[ $(ATPG_DIR)/partition/patterns.txt -nt $(PART_DIR)/final.v ] \
+	  || { echo "atpg check: FAIL $(ATPG_DIR)/partition/patterns.txt is missing or older than final.v"; exit 1; }
+	@$(ATPG_CHECK) --top $(PARTITION) --netlist $(PART_DIR)/final.v \
+	  --patterns $(ATPG_DIR)/partition/patterns.txt --inject $(ATPG_DIR)/partition/injection.txt --negative \
+	  --out $(@:.pass=) > $(@:.pass=.log) 2>&1 || { grep -v 'cycles/s' $(@:.pass=.log) | tail -n 50; exit 1; }
+	@grep -v 'cycles/s' $(@:.pass=.log)
+	@touch $@
+
+$(ATPG_CHECK_DIR)/partition_top.pass: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATPG_CHECK_FILES) FORCE
+	@rm -rf $@ $(@:.pass=)
+	@for file in $(PART_DIR)/final.v $(CHECK_TOP_DIR)/final.v; do \
+	  [ $(ATPG_DIR)/partition/patterns.txt -nt $$file ] \
+	  || { echo "atpg check: FAIL $(ATPG_DIR)/partition/patterns.txt is missing or older than $$file"; exit 1; }; \
+	done
+	@$(ATPG_CHECK) --top $(TOP) --netlist $(CHECK_TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
+	  --copies 0,16,32,48 --chain-report $(CHECK_TOP_DIR)/final.chains \
+	  --patterns $(ATPG_DIR)/partition/patterns.txt --negative \
+	  --out $(@:.pass=) > $(@:.pass=.log) 2>&1 || { grep -v 'cycles/s' $(@:.pass=.log) | tail -n 50; exit 1; }
+	@grep -v 'cycles/s' $(@:.pass=.log)
+	@touch $@
+
+$(ATPG_CHECK_DIR)/top.pass: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATPG_CHECK_FILES) FORCE
+	@rm -rf $@ $(@:.pass=)
+	@[ $(ATPG_DIR)/top/patterns.txt -nt $(CHECK_TOP_DIR)/final.v ] \
+	  || { echo "atpg check: FAIL $(ATPG_DIR)/top/patterns.txt is missing or older than final.v"; exit 1; }
+	@$(ATPG_CHECK) --top $(TOP) --netlist $(CHECK_TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
+	  --patterns $(ATPG_DIR)/top/patterns.txt --inject $(ATPG_DIR)/top/injection.txt --negative \
+	  --out $(@:.pass=) > $(@:.pass=.log) 2>&1 || { grep -v 'cycles/s' $(@:.pass=.log) | tail -n 50; exit 1; }
+	@grep -v 'cycles/s' $(@:.pass=.log)
+	@touch $@
+
 # SIGN-OFF
 # Every level from the sources to GDS and the ECO, the sign-off command on the partition and then
-# on the ECO's top, and the project's own checks on the ECO's top and its RTL. A check that fails
+# on the ECO's top, and the project's own checks on the ECO's top and its RTL, the scan patterns and
+# their checks included. A check that fails
 # is reported at the end, after all have run. The top's run counts each partition at the power of
 # the partition's own run on the same GDS, so signoff-eco alone needs a partition run of the
 # current layout. Each run renews its figures in runs/signoff.csv, which is committed with the
@@ -791,12 +890,12 @@ signoff: route views eco pictures reports
 	@status=0; mkdir -p build/signoff; \
 	echo "=== signoff-partition, in the background"; \
 	$(MAKE) --no-print-directory signoff-partition > build/signoff/partition.out 2>&1 & partition=$$!; \
-	for target in eco-test-frozen reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count; do \
+	for target in eco-test-frozen reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count atpg; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	echo "=== signoff-partition"; wait $$partition || { status=1; partition_failed=1; }; cat build/signoff/partition.out; \
 	if [ -n "$${partition_failed:-}" ]; then echo "=== signoff-partition: FAIL"; fi; \
-	for target in signoff-eco drc-nested ir-share; do \
+	for target in signoff-eco drc-nested ir-share atpg-targets atpg-check; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	exit $$status

@@ -7,7 +7,8 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROL
-# Shift selects the scan inputs of every flop, enables every clock gate and bypasses the reset synchronizers.
+# Shift selects the scan inputs of every flop and enables every clock gate. test_mode holds the
+# asynchronous resets of the reset synchronizers and the TAP off, and their flops are scanned.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
