@@ -55,6 +55,7 @@ check "ECO test on the frozen RTL" make eco-test-frozen
 # OWN CHECKS OF THE CHECKS
 check "own checks fail on bad inputs" bash scripts/test_checks.sh
 check "pattern generator on hand-classed circuits" make -s atpg-cases
+check "gate-level pattern check on its hand case" make -s atpg-check-case
 
 # FLOW AT FULL SIZE
 check "flow" make ci-flow
