@@ -414,11 +414,122 @@ In shift one tester clock drives all three clock pins, and the paths between the
 
 A capture pulses one clock. Outside shift the three clocks are asynchronous, their trees are built apart, and the paths between them are bounded only by a maximum delay with hold cut. If two clocks were pulsed in one capture, the crossing's held buses, the first stages of the synchronizers between domains and the TAP's capture of the BIST fail flags (132 flops, review row T2) could take their values in either order from die to die. With one clock, a flop fed from another domain captures the value that shift loaded into its source. With ``scan_en`` at 0 the clock gates follow their functional enables and the macros can be read and written. The memory wrappers have no test path, so the pattern generator treats each macro as an X source whose inputs are not observed (review row T1). Capture is timed at the functional periods (``constraints/genil_cmu_capture.sdc``), which covers the 709 ps launch-on-capture pair. The partition alone is timed the same way with ``clk_core`` at 10 ns in shift and 709 ps in capture (``constraints/cmu_partition_shift.sdc`` and ``cmu_partition_capture.sdc``).
 
-In a stuck-at capture the functional inputs are forced to the pattern's values after the load and before the pulse, and the outputs are strobed once they have settled, also before the pulse. In a launch-on-capture pattern the inputs keep the values they had at the end of the load through both pulses, and the outputs are not strobed, because a tester cannot time them at 709 ps. Only the flops carry the result there.
+In a stuck-at capture the functional inputs are forced to the pattern's values after the load and before the pulse, and the outputs are strobed once they have settled, also before the pulse. In a launch-on-capture pattern the inputs are forced before the first pulse and held through both, and the outputs are not strobed, because a tester cannot time them at 709 ps. Only the flops carry the result there. ``scan_in`` is held at 0 in every capture.
 
-``rst_core_n``, ``rst_ring_n`` and ``trst_n`` reach nothing but the gates through which ``test_mode`` holds their asynchronous effect off. They are therefore ordinary inputs, held at 1 in every procedure, and scan does not test them. Among the outputs, ``thr_data[127:62]`` is tied to 0 in every mode, so it carries no fault, and a stuck-at pattern expects 0 there.
+``rst_core_n``, ``rst_ring_n`` and ``trst_n`` reach nothing but the gates through which ``test_mode`` holds their asynchronous effect off. They are held at 1 in every procedure, and scan does not test them. Among the outputs, ``thr_data[127:62]`` is tied to 0 in every mode, and a stuck-at pattern expects 0 there.
 
 Scan chains
 -----------
 
 .. include:: scan_chains.rst
+
+Scan patterns
+-------------
+
+The scan patterns come from our own generator (``scripts/atpg``), because no pattern generator is installed. It reads the final netlists with every cell's function from the kit's Liberty, traces the 72 chains through the netlist, holds them to the flow's chain reports, and writes the patterns, a list of every fault with its class, and the figures below. ``make atpg`` runs it on both levels, ``make atpg-targets`` holds the coverage to the targets of *Genil-CMU plan*, section "Scan", and ``make handoff`` writes both sets in STIL (IEEE 1450) at the top's pins and reads them back.
+
+Procedures
+~~~~~~~~~~
+
+Every pattern loads all chains, runs one capture procedure of the table above and unloads while the next pattern loads, with the inputs and strobes described there. Flops of a clock that is not pulsed keep their loaded value, and the generator expects exactly that at the unload. The test port's falling-edge flop is not compared after a ``tck`` capture, because it takes its value at the falling edge of that pulse.
+
+The partition's set is generated with every functional input of the partition at X and none of its outputs observed, as they are at the top, so that it applies unchanged to all four copies at once on chains 16p to 16p + 15. At the top's pins the top's own chains are loaded with 0 and not compared in that set. The top's set targets the faults of the top's own cells, with the four partitions' netlists in place, so that the paths into and out of the partitions are tested through the partitions' flops.
+
+Fault models
+~~~~~~~~~~~~
+
+Stuck-at 0 and 1 are placed on every pin of every cell of the final netlists, the partition's and the ECO's top, macros included. Faults are collapsed by equivalence: within a cell, faults whose faulty functions are equal, and across a net with a single load, its driver's output and that load's input. Slow-to-rise and slow-to-fall faults are placed on the same pins for the ``clk_core`` domain: every cell launched from or captured by a ``clk_core`` flop or macro, and every cell tied to no clock at all. A transition fault is detected when the launch frame holds its initial value as a known 0 or 1 and the capture frame shows it as stuck at that value. Faults are counted once, each level's own, and the block counts the partition's four times.
+
+The memories have no test path (review row T1). Each macro is modelled as an X source, and its inputs observe nothing. A clock gate passes a capture pulse when its enable or test enable is 1, sampled before the pulse.
+
+Classes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - code
+     - meaning
+   * - detected
+     - DS
+     - a pattern shows a known value opposite to the good one at a strobe
+   * - detected by implication
+     - DI
+     - stuck-at faults on the scan path (scan outputs that feed the next scan input, scan inputs, buffers and lockup latches between chain elements), on the scan enables of the scan flops and their buffers at the value that stops shift, on the asynchronous set and reset pins of the reset synchronizers at their active value, and on the clock trees of the scan cells. The chain test of ``make scan-shift`` sees each of them.
+   * - possibly detected
+     - PT
+     - the good value is known and the faulty value is X at a strobe, in some pattern, and no pattern detects the fault
+   * - untestable by structure, proven
+     - UU, TI, BL, RE
+     - unused (reaches no strobe, output or macro), tied (held at the stuck value by a tie cell or ``test_mode``), blocked by such a constant, or redundant (no test even with every input, X source and procedure constant free)
+   * - untestable for the generator
+     - AX, AP
+     - no test exists under the procedures, proven by SAT or by the reachable values of the nodes, and one would with the X sources free (AX) or only with the procedure's constants free and the macro inputs and outputs observed (AP)
+   * - not detected
+     - ND, AB
+     - not detected, or aborted at the SAT conflict limit
+
+Test coverage is detected plus half of possibly detected, over all faults less those proven untestable by structure. Fault coverage is detected over all. An aborted fault is never counted as untestable.
+
+The generator first fault-simulates random patterns, 64 at a time with fault dropping, and keeps those that detect a new fault or possibly detect one that nothing has. Every fault left is then screened by the values that each node can reach, and those that pass are given to a SAT solver (python-sat, MiniSat) on the fault's cone with a limit of 2,000 conflicts. Each test cube is merged into an open pattern of its procedure where they agree, the open patterns are filled at random and fault-simulated against all faults left, and at the end the patterns are compacted by fault simulation in reverse order. The seed is fixed, and the results do not depend on the number of processes.
+
+Coverage
+~~~~~~~~
+
+These figures come from the first runs of the generator on release 1.2's final netlists (run record *First scan test patterns of both levels*). Release 1.3's own figures come from its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - model
+     - faults, collapsed
+     - test coverage
+     - fault coverage
+     - target
+   * - ``cmu_partition``, inputs at X
+     - stuck-at
+     - 410,590
+     - 85.68%
+     - 83.47%
+     - 99%, missed
+   * - ``cmu_partition``, inputs at X
+     - transition
+     - 522,926
+     - 10.96%
+     - 5.53%
+     - 90%, missed
+   * - ``genil_cmu``, own cells
+     - stuck-at
+     - 78,231
+     - 95.43%
+     - 90.53%
+     - 99%, missed
+   * - ``genil_cmu``, own cells
+     - transition
+     - 83,264
+     - 53.62%
+     - 51.86%
+     - 90%, missed
+   * - block, four partitions and the top
+     - stuck-at
+     - 1,720,591
+     - 86.11%
+     - 83.79%
+     - 99%, missed
+   * - block, four partitions and the top
+     - transition
+     - 2,174,968
+     - 12.54%
+     - 7.30%
+     - 90%, missed
+
+The partition's set has 9,604 patterns and the top's 2,062. Every pattern is shifted at the top's pins through 501 cycles, so the block takes 58.8 ms at 100 MHz and 1,572 Mbit of scan data. The losses, largest first:
+
+- The partition's functional inputs at X, above all the synchronous reset ``rst_core_n``, block 12,996 stuck-at and 361,118 transition faults of the partition. An X that a flop captures in the launch frame spreads through the capture frame, so launch on capture loses most. Generating the partition's set with the inputs that the top drives from its own flops held at known values (``rst_core_n`` from ``part_rst_n``) would recover most of them, but then the set would depend on the top's chains.
+- The SAT solver gave up at its conflict limit on 28,584 stuck-at faults of the partition and 2,877 transition faults of the top.
+- The memories (review row T1) take 12,683 stuck-at faults of each partition and 2,924 of the top, about 1,300 a histogram macro and 1,500 at the throttle queue.
+- Launch on capture holds the inputs and strobes no output, so at the top 10,350 transition faults on paths from the inputs alone and 1,788 that reach only outputs are lost, and faults on the clock trees are not launched by the capture pulses.
+
+The classes of each fault are in the run's ``faults.txt`` and ``faults_all.txt``, and the losses by memory and by cause in its ``report.txt``.

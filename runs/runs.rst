@@ -512,3 +512,23 @@ command writes them with ``--record``.
      - -
      - 3,870 (M4.W.3, sampled)
      - 2,724 um2, 75.1 %
+   * - :doc:`atpg_01_scan_patterns`, inputs at X; 9,604 patterns, stuck-at 85.7%, transition 11.0% test coverage
+     - 2026-12-27
+     - cmu_partition
+     - scan patterns (release 1.2's netlist)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`atpg_01_scan_patterns`, partitions in place; 2,062 patterns, stuck-at 95.4%, transition 53.6% test coverage
+     - 2026-12-27
+     - genil_cmu
+     - scan patterns (release 1.2's ECO netlist)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

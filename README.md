@@ -8,6 +8,8 @@ The top after routing and the ECO of release 1.2, drawn whole: the four partitio
 
 ## Targets and results
 
+**Release 1.3 (scan test patterns) is in progress and not released.** The project's own pattern generator, its checks and the STIL hand-off are in place, and their first runs on release 1.2's final netlists miss every scan coverage target (rows below, run record runs/atpg_01_scan_patterns.rst). Release 1.3's release run (`make signoff` from a clean checkout, then `--release` on both levels and `make handoff` with the STIL files) has not been made. The layouts of release 1.2 are unchanged.
+
 **Not signed off.** Release 1.2 is the build of commit e822458: release 1.1 (commit a57813e) with one change of the top's register crossing, applied as an ECO on release 1.1's final database of the top. In its release run the partition signs off (SIGNOFF PASS, and `signoff run --release` passes), and the whole run of the ECO's top (signoff/genil_cmu_eco.toml) is OPEN on its DRC of the partitions' memories alone, a fault of the sign-off command (below), with its [frozen] check against release 1.1 passing. The top misses its locked share of the static drop (1.47% against 1.4%) once each partition draws its current at its landings, which the project's own check measures, as in release 1.1. Every figure below comes from that release run (`make signoff` from a clean checkout of commit e822458, 2026-12-27, runs/signoff_05_release_1_2.rst and runs/signoff.csv) unless the last column names another run.
 
 | target | limit | cmu_partition | genil_cmu (ECO) | from |
@@ -42,8 +44,21 @@ The top after routing and the ECO of release 1.2, drawn whole: the four partitio
 | coverage, lines and branches | 90% | 98.5%, 99.1% | 98.3%, 97.1% | whole runs |
 | mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | whole runs |
 | hand-off views read back | all | 27 views of both levels pass, the top's from the ECO | | `make handoff` on the release run's databases |
+| scan stuck-at test coverage (specification's test target) | >= 99% each level and block | 85.68% (inputs at X) | 95.43% (own cells); block 86.11% | runs/atpg_01_scan_patterns.rst, commits 788c483 and 07d6c7b |
+| scan transition test coverage, clk_core, launch on capture | >= 90% each level and block | 10.96% (inputs at X) | 53.62%; block 12.54% | runs/atpg_01_scan_patterns.rst |
+| scan patterns, test time at 100 MHz shift | | 9,604 | 2,062; block 11,666, 58.8 ms, 1,572 Mbit | runs/atpg_01_scan_patterns.rst |
+| scan patterns in gate-level simulation through the real chains | pass | passed on a development set (67 sampled); final sets not run | not run | `make atpg-check` |
 
 ## What is closed and what is open
+
+Work toward release 1.3 since release 1.2 (commit e822458), none of it changing a layout:
+
+- Review rows T1 (the memories have no test path, so the generator takes each macro as an X source whose inputs are unobserved and reports the faults lost there by memory and by class) and T2 (one clock a capture: stuck-at patterns pulse `clk_core`, `clk_ring` or `tck` alone, launch-on-capture patterns pulse `clk_core` twice at 709 ps), with the test notes' scan table, the plan's mode table and the capture constraints' comments corrected (doc/design_review.rst, doc/test.rst *Scan patterns*).
+- The project's own scan test pattern generator (scripts/atpg/): the final netlists with the kit's Liberty, chains traced and held to the flow's reports, stuck-at and transition faults collapsed by equivalence, random patterns with bit-parallel fault simulation, SAT (python-sat) on each fault left, compaction. It matches six small circuits whose every fault class was worked out by hand, and a planted wrong class fails (`make atpg-cases`, in CI).
+- Both sets in STIL at the top's pins, built and read back by `make handoff` (scripts/stil_write.py, scripts/check_stil.py), with failing cases in CI.
+- `make atpg-check`: a sample of each set shifted through the real chains in Icarus and 100 drawn faults a level forced, with its hand case in CI. `make signoff` now runs the generator, the targets and this check.
+
+Open for release 1.3: every coverage target is missed (signoff/pending, row atpg-targets, with the causes and the changes that would recover them), the gate-level check of the final sets (row atpg-check), and the release run itself.
 
 Release 1.2 changes these since release 1.1 (commit a57813e):
 
@@ -55,7 +70,7 @@ Release 1.2 changes these since release 1.1 (commit a57813e):
 
 Closed:
 
-- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes (doc/integration.rst), test notes (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1, P1 to P5, B1 to B3, C1 to C4, E1 and E2).
+- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes (doc/integration.rst), test notes (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1, P1 to P5, B1 to B3, C1 to C4, E1, E2, T1 and T2).
 - RTL of both levels at full size, frozen at commit 0a47c93, with the crossing's fix of release 1.2 as a patch (eco/cmu_reg_crossing.patch).
 - Self-checking testbench with a reference model: twelve runs, all passing on the patched RTL and on both netlists of each level (gatesim), including a 10,000-cycle all-port phase, BIST with injected memory faults, and `access_once`.
 - Flow from synthesis to routed GDS at both levels, as for release 1.1, and the ECO stage on the top's final database.
@@ -83,10 +98,14 @@ make handoff      # hand-off views in build/handoff, read back
 make ci           # the test command: what CI runs (see .ci/run)
 make eco          # release 1.2's patches applied to a copy, and the ECO on the top's final database
 make eco-test-frozen   # the new test against the frozen RTL, which must fail it
-make signoff      # every level from the sources to GDS and the ECO, the sign-off command on the partition and the ECO's top, and the own checks on the ECO's top
+make signoff      # every level from the sources to GDS and the ECO, the sign-off command on the partition and the ECO's top, and the own checks on the ECO's top, the scan patterns and their checks
+make atpg         # scan test patterns of both levels from the final netlists, in build/atpg
+make atpg-targets # the coverage of both sets against the test targets
+make atpg-check   # a sample of each set and the drawn faults in gate-level simulation (hours)
+make atpg-cases   # the generator against its hand-classed small circuits
 ```
 
-Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD (its timer, and its drop solver for `make ir-landings`), and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu_eco.toml` for the top of release 1.2 (`signoff/genil_cmu.toml` signs off release 1.1's top). Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures. Its drop analysis of the top joins every supply pin of a partition to one node, so `make ir-landings` analyses the top again with each partition drawing at each landing the current of its own run, by the same solver.
+Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD (its timer, and its drop solver for `make ir-landings`), g++ and the Python package python-sat 1.9.dev27 (which .ci/run installs) for the scan pattern generator, and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu_eco.toml` for the top of release 1.2 (`signoff/genil_cmu.toml` signs off release 1.1's top). Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures. Its drop analysis of the top joins every supply pin of a partition to one node, so `make ir-landings` analyses the top again with each partition drawing at each landing the current of its own run, by the same solver.
 
 ## Layout of the repository
 
@@ -100,7 +119,7 @@ Results go to `build/` (a plain folder, or a link to a cache folder, never commi
 | tools/ | tool command lines, synthesis script, hooks and tool notes |
 | signoff/ | sign-off configurations, the locked limits and signoff/pending |
 | designs/ | design descriptions for the sign-off command |
-| scripts/ | the project's own checks and the CI driver |
-| tests/ | reset-check and scan-shift harnesses and the bad inputs on which the own checks must fail |
+| scripts/ | the project's own checks, the scan pattern generator (scripts/atpg/), the STIL writer and reader, and the CI driver |
+| tests/ | reset-check, scan-shift and pattern-check harnesses, the generator's hand-classed circuits, and the bad inputs on which the own checks must fail |
 | doc/ | plan, interface, integration notes, test notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
