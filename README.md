@@ -58,6 +58,8 @@ Work toward release 1.3 since release 1.2 (commit e822458), none of it changing 
 - Both sets in STIL at the top's pins, built and read back by `make handoff` (scripts/stil_write.py, scripts/check_stil.py), with failing cases in CI.
 - `make atpg-check`: a sample of each set shifted through the real chains in Icarus and 100 drawn faults a level forced, with its hand case in CI. `make signoff` now runs the generator, the targets and this check.
 
+CI passes on a clean clone of commit 958c744 (`ci: 17 passed, 0 failed`, 52 minutes on the loaded machine); the later commits change only doc/, runs/, signoff/pending and this README.
+
 Open for release 1.3: every coverage target is missed (signoff/pending, row atpg-targets, with the causes and the changes that would recover them), the gate-level check of the final sets (row atpg-check), and the release run itself.
 
 Release 1.2 changes these since release 1.1 (commit a57813e):
