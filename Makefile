@@ -712,8 +712,10 @@ ATPG_DIR := build/atpg
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 ATPG_FILES := $(wildcard scripts/atpg/*.py scripts/atpg/*.cpp)
+# The 100 faults drawn for injection go into one group whose fan-out cones are disjoint, so that
+# one simulation of the sample forces them all.
 ATPG_RUN = python3 scripts/atpg/atpg.py --liberty $(LIBS_TT) $(MACRO_LIBS) --threads $(ATPG_THREADS) \
-  --seed $(ATPG_SEED) --time-limit 14400
+  --seed $(ATPG_SEED) --time-limit 14400 --inject 100 --inject-groups 1
 
 .PHONY: atpg atpg-targets atpg-cases
 atpg: $(ATPG_DIR)/partition/summary.json $(ATPG_DIR)/top/summary.json
@@ -755,11 +757,13 @@ atpg-cases:
 # ATPG CHECK
 # A sample of the generated patterns (the first 32 and every 50th) is shifted through the real chains
 # of the final netlists in Icarus, with the same cell and macro models as the scan shift, and every
-# known unload and output bit must match. The partition's set runs on the partition and, unchanged,
-# on the top in all four copies; the top's set runs on the top. Each group of injected faults runs
-# the sample once more and must miscompare exactly as injection.txt states. The hand case must pass,
-# its flipped copy and its wrong fault list must fail. One run of the partition's sample takes about
-# half an hour at 12 processes, the top several hours, so the target is not part of ci.
+# known unload and output bit must match. The partition's set runs on the partition, and its first
+# 32 patterns run unchanged on the top in all four copies; the top's set runs on the top. The group
+# of injected faults (at least 100, half detected) runs the sample once more and must miscompare
+# exactly as injection.txt states. The hand case must pass, its flipped copy and its wrong fault
+# list must fail. A process simulates about 4 cycles a second on the partition and 2 on the top
+# (501 cycles a pattern), so the partition's sample and its injection take about an hour and a
+# quarter at 12 processes and the top's about as long: the target is not part of ci.
 ATPG_CHECK_DIR := build/atpg_check
 ATPG_CHECK_JOBS ?= 12
 ATPG_CHECK_CELLS := $(ATPG_CHECK_DIR)/asap7_cells.v
@@ -798,7 +802,7 @@ $(ATPG_CHECK_DIR)/case.pass: $(addprefix $(ATPG_CHECK_CASE).,v patterns injectio
 	@touch $@
 
 # The stem fault's list lacks two strobes of its net's other branches, a tied fault is called DS,
-# and a detected fault is called ND.
+# and a detected fault is called ND. The hand case's list of 10 faults must fail where 100 are needed.
 $(ATPG_CHECK_DIR)/wrong.pass: $(ATPG_CHECK_CASE).v $(ATPG_CHECK_CASE).patterns $(ATPG_CHECK_CASE)_wrong.injection \
   $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATPG_CHECK_FILES) FORCE
 	@rm -rf $@ $(@:.pass=)
@@ -814,6 +818,13 @@ $(ATPG_CHECK_DIR)/wrong.pass: $(ATPG_CHECK_CASE).v $(ATPG_CHECK_CASE).patterns $
 	  && [ $$(grep -c . $$f) = 9 ] \
 	  || { echo "atpg check: the wrong fault list failed for another reason"; cat $$f; exit 1; }
 	@echo "atpg check: the wrong fault list failed as it should"
+	@if $(ATPG_CHECK) --top atpg_case --netlist $(ATPG_CHECK_CASE).v --patterns $(ATPG_CHECK_CASE).patterns \
+	  --inject $(ATPG_CHECK_CASE).injection --inject-least 100 --out $(@:.pass=)_least > $(@:.pass=)_least.log 2>&1; then \
+	  echo "atpg check: a list of 10 faults passed where 100 are needed"; exit 1; fi
+	@grep -q 'holds 10 faults, 7 of them detected: at least 100, half detected and half not, are needed' \
+	  $(@:.pass=)_least.log || { echo "atpg check: the short fault list failed for another reason"; \
+	  tail -n 5 $(@:.pass=)_least.log; exit 1; }
+	@echo "atpg check: the list of 10 faults failed where 100 are needed, as it should"
 	@touch $@
 
 # A pattern set older than its netlist fails the check: run the generator first.
@@ -821,12 +832,14 @@ $(ATPG_CHECK_DIR)/partition.pass: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATP
 	@rm -rf $@ $(@:.pass=)
 	@[ $(ATPG_DIR)/partition/patterns.txt -nt $(PART_DIR)/final.v ] \
 	  || { echo "atpg check: FAIL $(ATPG_DIR)/partition/patterns.txt is missing or older than final.v"; exit 1; }
-	@$(ATPG_CHECK) --top $(PARTITION) --netlist $(PART_DIR)/final.v \
+	@$(ATPG_CHECK) --top $(PARTITION) --netlist $(PART_DIR)/final.v --inject-least 100 \
 	  --patterns $(ATPG_DIR)/partition/patterns.txt --inject $(ATPG_DIR)/partition/injection.txt --negative \
 	  --out $(@:.pass=) > $(@:.pass=.log) 2>&1 || { grep -v 'cycles/s' $(@:.pass=.log) | tail -n 50; exit 1; }
 	@grep -v 'cycles/s' $(@:.pass=.log)
 	@touch $@
 
+# At the top only the first 32 of the partition's patterns run, in all four copies at once: the whole
+# sample there would take several hours more. The sample itself runs on the partition's netlist.
 $(ATPG_CHECK_DIR)/partition_top.pass: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATPG_CHECK_FILES) FORCE
 	@rm -rf $@ $(@:.pass=)
 	@for file in $(PART_DIR)/final.v $(CHECK_TOP_DIR)/final.v; do \
@@ -834,7 +847,7 @@ $(ATPG_CHECK_DIR)/partition_top.pass: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $
 	  || { echo "atpg check: FAIL $(ATPG_DIR)/partition/patterns.txt is missing or older than $$file"; exit 1; }; \
 	done
 	@$(ATPG_CHECK) --top $(TOP) --netlist $(CHECK_TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
-	  --copies 0,16,32,48 --chain-report $(CHECK_TOP_DIR)/final.chains \
+	  --copies 0,16,32,48 --chain-report $(CHECK_TOP_DIR)/final.chains --every 0 \
 	  --patterns $(ATPG_DIR)/partition/patterns.txt --negative \
 	  --out $(@:.pass=) > $(@:.pass=.log) 2>&1 || { grep -v 'cycles/s' $(@:.pass=.log) | tail -n 50; exit 1; }
 	@grep -v 'cycles/s' $(@:.pass=.log)
@@ -845,7 +858,7 @@ $(ATPG_CHECK_DIR)/top.pass: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS) $(ATPG_CHEC
 	@[ $(ATPG_DIR)/top/patterns.txt -nt $(CHECK_TOP_DIR)/final.v ] \
 	  || { echo "atpg check: FAIL $(ATPG_DIR)/top/patterns.txt is missing or older than final.v"; exit 1; }
 	@$(ATPG_CHECK) --top $(TOP) --netlist $(CHECK_TOP_DIR)/final.v --netlist $(PART_DIR)/final.v \
-	  --patterns $(ATPG_DIR)/top/patterns.txt --inject $(ATPG_DIR)/top/injection.txt --negative \
+	  --inject-least 100 --patterns $(ATPG_DIR)/top/patterns.txt --inject $(ATPG_DIR)/top/injection.txt --negative \
 	  --out $(@:.pass=) > $(@:.pass=.log) 2>&1 || { grep -v 'cycles/s' $(@:.pass=.log) | tail -n 50; exit 1; }
 	@grep -v 'cycles/s' $(@:.pass=.log)
 	@touch $@
@@ -890,13 +903,46 @@ signoff: route views eco pictures reports
 	@status=0; mkdir -p build/signoff; \
 	echo "=== signoff-partition, in the background"; \
 	$(MAKE) --no-print-directory signoff-partition > build/signoff/partition.out 2>&1 & partition=$$!; \
-	for target in eco-test-frozen reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count atpg; do \
+	echo "=== scan patterns, in the background"; \
+	$(MAKE) --no-print-directory atpg-signoff $(ECO_CHECKS) > build/signoff/atpg.out 2>&1 & patterns=$$!; \
+	for target in eco-test-frozen reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	echo "=== signoff-partition"; wait $$partition || { status=1; partition_failed=1; }; cat build/signoff/partition.out; \
 	if [ -n "$${partition_failed:-}" ]; then echo "=== signoff-partition: FAIL"; fi; \
-	for target in signoff-eco drc-nested ir-share atpg-targets atpg-check; do \
+	for target in signoff-eco drc-nested ir-share; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
+	echo "=== scan patterns"; wait $$patterns || status=1; cat build/signoff/atpg.out; \
 	exit $$status
+
+# The scan patterns of sign-off: each level's generator run and then its gate-level check, the two
+# levels side by side, then the partition's set at the top, the hand cases and the targets. A step
+# that fails is reported after all have run.
+ATPG_SIGNOFF_JOBS_PARTITION ?= 9
+ATPG_SIGNOFF_JOBS_TOP ?= 5
+.PHONY: atpg-signoff atpg-signoff-partition atpg-signoff-top
+atpg-signoff:
+	@status=0; mkdir -p $(ATPG_DIR); \
+	$(MAKE) --no-print-directory atpg-signoff-partition > $(ATPG_DIR)/signoff-partition.out 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory atpg-signoff-top > $(ATPG_DIR)/signoff-top.out 2>&1 & top=$$!; \
+	wait $$part || { status=1; part_failed=1; }; wait $$top || { status=1; top_failed=1; }; \
+	cat $(ATPG_DIR)/signoff-partition.out; \
+	if [ -n "$${part_failed:-}" ]; then echo "=== atpg-signoff-partition: FAIL"; fi; \
+	cat $(ATPG_DIR)/signoff-top.out; \
+	if [ -n "$${top_failed:-}" ]; then echo "=== atpg-signoff-top: FAIL"; fi; \
+	for target in $(ATPG_CHECK_DIR)/partition_top.pass atpg-check-case atpg-targets; do \
+	  echo "=== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "=== $$target: FAIL"; }; \
+	done; \
+	exit $$status
+atpg-signoff-partition:
+	@echo "=== atpg, $(PARTITION)"
+	@$(MAKE) --no-print-directory $(ATPG_DIR)/partition/summary.json
+	@echo "=== atpg-check, $(PARTITION)"
+	@$(MAKE) --no-print-directory $(ATPG_CHECK_DIR)/partition.pass ATPG_CHECK_JOBS=$(ATPG_SIGNOFF_JOBS_PARTITION)
+atpg-signoff-top:
+	@echo "=== atpg, $(TOP)"
+	@$(MAKE) --no-print-directory $(ATPG_DIR)/top/summary.json
+	@echo "=== atpg-check, $(TOP)"
+	@$(MAKE) --no-print-directory $(ATPG_CHECK_DIR)/top.pass ATPG_CHECK_JOBS=$(ATPG_SIGNOFF_JOBS_TOP)
 include flow/handoff.mk

@@ -220,6 +220,8 @@ def main():
     parser.add_argument("--copies", help="scan inputs of each copy's chain 0, for a partition set at the top")
     parser.add_argument("--chain-report", help="the top's chain report, for the lengths of its own chains")
     parser.add_argument("--inject", type=Path)
+    parser.add_argument("--inject-least", type=int, default=0,
+                        help="fewest injected faults, half of them detected and half not, that the list must hold")
     parser.add_argument("--negative", action="store_true", help="also compare a copy with one expected bit flipped")
     parser.add_argument("--flip", help="PATTERN:CHAIN:POSITION of the flipped bit")
     parser.add_argument("--timeout", type=float, default=86400, help="seconds per simulation")
@@ -242,6 +244,11 @@ def check(arguments):
     out.mkdir(parents=True, exist_ok=True)
     pattern_set = read_patterns(arguments.patterns)
     faults = read_injection(arguments.inject) if arguments.inject else []
+    if arguments.inject_least:
+        detected = sum(1 for fault in faults if fault.fault_class == "DS")
+        if len(faults) < arguments.inject_least or min(detected, len(faults) - detected) < arguments.inject_least // 2:
+            raise CheckError(f"{arguments.inject} holds {len(faults)} faults, {detected} of them detected: "
+                             f"at least {arguments.inject_least}, half detected and half not, are needed")
     sample = sample_of(pattern_set, arguments.first, arguments.every)
     if arguments.only:
         numbers = [int(number) for number in arguments.only.split(",")]
