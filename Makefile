@@ -76,11 +76,14 @@ run_gds = $(KLAYOUT) -zz -rd def_file=$(1) -rd lefs="$(TECH_LEF) $(2)" -rd gds="
 
 # CONTENT STAMPS
 # A stamp holds the hash of its inputs and of the settings given to it. It is written anew only
-# when that hash changes, so a stage reruns on new content, never on a new date alone.
+# when that hash changes, so a stage reruns on new content, never on a new date alone. Sign-off
+# runs several makes side by side that read the same stamps, so each writes its own next file and
+# renames it in one step.
 define stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; printf '%s\n' '$(1)'; } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stage $(@F:.stamp=) of $(notdir $(@D)) is due"; fi
+	@next=$@.next.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; printf '%s\n' '$(1)'; } | sha256sum > $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "stage $(@F:.stamp=) of $(notdir $(@D)) is due"; fi
 endef
 
 # PARTITION
@@ -918,11 +921,11 @@ signoff: route views eco pictures reports
 
 # The scan patterns of sign-off: each level's generator run and then its gate-level check, the two
 # levels side by side, then the partition's set at the top, the hand cases and the targets. A step
-# that fails is reported after all have run.
+# that fails is reported after all have run. The models that both checks read are written first.
 ATPG_SIGNOFF_JOBS_PARTITION ?= 9
 ATPG_SIGNOFF_JOBS_TOP ?= 5
 .PHONY: atpg-signoff atpg-signoff-partition atpg-signoff-top
-atpg-signoff:
+atpg-signoff: $(ATPG_CHECK_CELLS) $(ATPG_CHECK_MACROS)
 	@status=0; mkdir -p $(ATPG_DIR); \
 	$(MAKE) --no-print-directory atpg-signoff-partition > $(ATPG_DIR)/signoff-partition.out 2>&1 & part=$$!; \
 	$(MAKE) --no-print-directory atpg-signoff-top > $(ATPG_DIR)/signoff-top.out 2>&1 & top=$$!; \

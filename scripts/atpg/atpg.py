@@ -3,6 +3,7 @@ import ctypes
 import hashlib
 import json
 import multiprocessing
+import os
 import subprocess
 import sys
 import time
@@ -44,13 +45,14 @@ def load_engine(folder):
     digest = hashlib.sha256(source.read_bytes()).hexdigest()[:16]
     library = folder / f"engine_{digest}.so"
     if not library.exists():
+        # Both levels may start at once: each compiles to a file of its own and renames it in one step.
         folder.mkdir(parents=True, exist_ok=True)
-        partial = folder / f"engine_{digest}.so.part"
+        partial = folder / f"engine_{digest}.so.part{os.getpid()}"
         result = subprocess.run(["g++", "-O2", "-std=c++17", "-shared", "-fPIC", "-pthread", "-o", str(partial),
                                  str(source)], capture_output=True, text=True)
         if result.returncode != 0:
             raise Failure(f"engine did not compile:\n{result.stderr}")
-        partial.rename(library)
+        os.replace(partial, library)
     engine = ctypes.CDLL(str(library))
     pointer = np.ctypeslib.ndpointer
     engine.graph_create.argtypes = [ctypes.c_int, pointer(np.uint8), pointer(np.int32), pointer(np.int32)]
