@@ -224,6 +224,9 @@ def main():
                         help="fewest injected faults, half of them detected and half not, that the list must hold")
     parser.add_argument("--negative", action="store_true", help="also compare a copy with one expected bit flipped")
     parser.add_argument("--flip", help="PATTERN:CHAIN:POSITION of the flipped bit")
+    parser.add_argument("--injected-only", action="store_true",
+                        help="simulate the injected faults alone, for a run split in two: the good machine "
+                             "must then pass in a run of its own")
     parser.add_argument("--timeout", type=float, default=86400, help="seconds per simulation")
     arguments = parser.parse_args()
     started = time.time()
@@ -244,6 +247,8 @@ def check(arguments):
     out.mkdir(parents=True, exist_ok=True)
     pattern_set = read_patterns(arguments.patterns)
     faults = read_injection(arguments.inject) if arguments.inject else []
+    if arguments.injected_only and (arguments.negative or not faults):
+        raise CheckError("--injected-only needs a fault list and no negative case")
     if arguments.inject_least:
         detected = sum(1 for fault in faults if fault.fault_class == "DS")
         if len(faults) < arguments.inject_least or min(detected, len(faults) - detected) < arguments.inject_least // 2:
@@ -324,19 +329,24 @@ def check(arguments):
             tasks.append(Task(f"group{group}_part{index}", traces, group, stimulus / f"part{index}", part,
                               tasks[index].cycles))
 
-    say(f"{len(tasks)} simulations of at most {max(task.cycles for task in tasks)} cycles, {arguments.jobs} at a time")
-    run_tasks(tasks, simulation, arguments.jobs, arguments.timeout)
+    running = tasks[len(parts):] if arguments.injected_only else tasks
+    say(f"{len(running)} simulations of at most {max(task.cycles for task in running)} cycles, "
+        f"{arguments.jobs} at a time")
+    run_tasks(running, simulation, arguments.jobs, arguments.timeout)
 
     # RESULTS
     failures = []
     report = []
-    good = []
-    for task in tasks[:len(parts)]:
-        good += compare(task, pattern_set, run_chains, shift)
-    good.sort(key=order)
-    for miscompare in good:
-        failures.append(f"good machine: {describe(miscompare)}")
-    report.append(f"good machine: {len(sample)} patterns, {len(good)} miscompares")
+    if arguments.injected_only:
+        report.append(f"good machine: not simulated in this run, {len(sample)} patterns sampled")
+    else:
+        good = []
+        for task in tasks[:len(parts)]:
+            good += compare(task, pattern_set, run_chains, shift)
+        good.sort(key=order)
+        for miscompare in good:
+            failures.append(f"good machine: {describe(miscompare)}")
+        report.append(f"good machine: {len(sample)} patterns, {len(good)} miscompares")
 
     if negative:
         index, flipped_part, flipped_set, (number, chain, position), original = negative
