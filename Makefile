@@ -764,9 +764,10 @@ atpg-cases:
 # 32 patterns run unchanged on the top in all four copies; the top's set runs on the top. The group
 # of injected faults (at least 100, half detected) runs the sample once more and must miscompare
 # exactly as injection.txt states. The hand case must pass, its flipped copy and its wrong fault
-# list must fail. A process simulates about 4 cycles a second on the partition and 2 on the top
-# (501 cycles a pattern), so the partition's sample and its injection take about an hour and a
-# quarter at 12 processes and the top's about as long: the target is not part of ci.
+# list must fail. In the release run of 1.3 a process simulated 1.8 to 2.9 cycles a second on the
+# partition and 0.5 on the top (501 cycles a pattern) on the busy machine: the partition's sample
+# and its injection took 3.2 hours at 9 processes, the top's sample alone 2 hours at 14. The target
+# is not part of ci.
 ATPG_CHECK_DIR := build/atpg_check
 ATPG_CHECK_JOBS ?= 12
 ATPG_CHECK_CELLS := $(ATPG_CHECK_DIR)/asap7_cells.v

@@ -166,11 +166,11 @@ The plan was reviewed against the requirements before any RTL was written. Concr
      - The four memory wrappers pass each macro's read data straight to the logic and have no path for test mode, and ``cmu_partition`` takes ``test_mode`` and leaves it unconnected. The partition's capture constraints nevertheless said that capture runs with the test bypasses selected. A pattern generator that has only the macros' LEF takes their 2,766 read-data bits as unknown (X) in capture, and the 3,394 macro inputs that logic drives (the BIST multiplexers and the port enables) are observed by nothing. The read-data masks, the 43 BIST comparators and the readout paths fed by memory data capture X. The histogram adders can still be reached through forwarding or a clear valid flag. The counts come from the routed netlists of release 1.2, at 640 read-data bits and 788 driven inputs a partition and 206 and 242 at the top. The 75 clock pins and the 2,048 write-mask pins tied to 1 are left out.
      - medium
      - The layouts and the frozen RTL are kept. The generator models each macro as an X source whose inputs are unobserved, and the release reports the faults lost at the macros by memory and by class. The comments of both capture constraints now say what capture does. For a later release, read data taken from the write data in test mode would recover the read side and the 2,766 write-data pins, and the 628 address and enable pins would need observation flops of their own. The cost of that path was measured in the sign-off timing of release 1.2 at the slow corner and 709 ps, with the multiplexer's delay added to the macro's read arc. The histogram's read-add path has 8.3 ps. An AO22x1 that drives only the first gate (1 fF) adds 22 to 26 ps and leaves -14 to -18 ps at 29 to 38 endpoints, and an AO22x2 at the macro pin driving the whole net gives -55.2 ps at 115 endpoints. With the AO22x2 the log banks keep 50.4 ps and the top's macros 25.0 ps. In launch-on-capture the bypass itself starts at the write-data pins, which settle up to about 100 ps after the read data, so those endpoints would need masking there. Observation flops on all 3,394 inputs cost no read-path time, but they add 3,394 scan flops (1,237 um2 of ``SDFHx1``, chains about 10% longer) and leave the read data unknown. The bypass of the read data is therefore the path to add in a later release, and the histogram's read-add path must first gain at least 18 ps.
-     - The generator's report on release 1.2's netlists (run record *First scan test patterns of both levels*): 12,683 stuck-at faults lost at the macros in each partition (1,250 to 1,420 a histogram macro, 980 and 1,130 at the log banks) and 2,924 at the top, 3.1% of the block's, by memory and by class in its report. Stuck-at test coverage 85.7% in the partition and 95.4% at the top. The release run of 1.3 is still to give its own figures.
+     - The generator's report on release 1.2's netlists (run record *First scan test patterns of both levels*): 12,683 stuck-at faults lost at the macros in each partition (1,250 to 1,420 a histogram macro, 980 and 1,130 at the log banks) and 2,924 at the top, 3.1% of the block's, by memory and by class in its report. Stuck-at test coverage 85.7% in the partition and 95.4% at the top. The second release run of 1.3 (commit 12e827a, run record *Release runs of 1.3, not completed*) wrote the same patterns and figures.
    * - T2
      - The plan and the test notes ran ``clk_core``, ``clk_ring`` and ``tck`` at their functional periods in one capture. Outside shift the three are asynchronous, their trees are built apart, and the paths between them are bounded only by a maximum delay, with hold cut. In a capture where a ``clk_ring`` or ``tck`` edge lands beside a ``clk_core`` edge, 132 flops of the top take their values in an order that nothing fixes, so they would miscompare from die to die. These are the crossing's held buses (49 flops of ``core_req_write``, ``core_req_addr`` and ``core_req_wdata`` and 34 of ``ring_rsp_status`` and ``ring_rsp_rdata``), the six first-stage flops of the synchronizers between domains, and the 43 flops of the TAP's data register that capture the BIST fail flags. The count is that of the sign-off crossing check of release 1.2 in the capture mode, and it matches the flops of the routed netlist and the RTL.
      - high
      - One clock per capture, with no change to the hardware. Stuck-at patterns pulse ``clk_core``, ``clk_ring`` or ``tck`` alone, and launch-on-capture transition patterns pulse ``clk_core`` twice at 709 ps with the other clocks held at 0. A flop whose data comes from another domain then captures a value that shift loaded and no capture edge moves.
-     - The generator models exactly one clock a capture, and ``make atpg-check`` pulses that clock alone in gate-level simulation of the routed netlists. It passed on a development set of the partition's patterns (67 sampled, no miscompare). The final sets of both levels are still to be simulated.
+     - The generator models exactly one clock a capture, and ``make atpg-check`` pulses that clock alone in gate-level simulation of the routed netlists. In the second release run of 1.3 (commit 12e827a, run record *Release runs of 1.3, not completed*) the partition's 224 sampled patterns matched with no miscompare, and the top's 73 sampled patterns matched with no miscompare in a run of their own on the same files, each procedure pulsing its one clock.
 
 The review found no fault in the pin counts against the edge length (648 port pins use about 15% of the M4 tracks of a 210 um edge), in the width of the spine, in the two latency tables (9 of 12 and 6 of 16 cycles) or in the histogram read-add path. The slack of that path (about 120 ps) is an estimate from SS cell delays and the typical-only macro model. The IR split could not be checked by reading, because the technology LEF has no layer resistance. It was checked on the first power grids and revised (P1 to P5, B1 to B3).
