@@ -477,7 +477,7 @@ The generator first fault-simulates random patterns, 64 at a time with fault dro
 Coverage
 ~~~~~~~~
 
-These figures come from the first runs of the generator on release 1.2's final netlists (run record *First scan test patterns of both levels*). Release 1.3's own figures come from its release run.
+These figures come from the first runs of the generator on release 1.2's final netlists (run record *First scan test patterns of both levels*). The second release run of 1.3 (commit 12e827a, run record *Release runs of 1.3, not completed*) rebuilt final netlists identical to release 1.2's and wrote the same patterns, byte for byte, with the same classes and coverage.
 
 .. list-table::
    :header-rows: 1
@@ -533,3 +533,13 @@ The partition's set has 9,604 patterns and the top's 2,062. Every pattern is shi
 - Launch on capture holds the inputs and strobes no output, so at the top 10,350 transition faults on paths from the inputs alone and 1,788 that reach only outputs are lost, and faults on the clock trees are not launched by the capture pulses.
 
 The classes of each fault are in the run's ``faults.txt`` and ``faults_all.txt``, and the losses by memory and by cause in its ``report.txt``.
+
+Checks of the generator and the patterns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Small circuits** (``make atpg-cases``, in CI). Six circuits written for the project (``tests/cases/atpg_*.v``), each with every fault's class worked out by hand in its ``.expect`` file: a redundant consensus term, faults behind a macro (an X source), faults blocked by a constant, gated registers, a transition fault that needs both frames of launch on capture, and inputs at X. The generator must give every fault exactly its listed class, and a planted copy with one class changed must fail.
+- **Gate-level sample** (``make atpg-check``, ``tests/atpg_check``). The first 32 patterns of each set and every 50th after are applied serially through the real chains of the final netlists in Icarus, with the cell and macro models of ``make scan-shift``: each pattern is loaded in 501 shift cycles (``scan_in`` applied 1 ns into each 10 ns cycle, ``scan_out`` strobed at 4 ns, the clocks rising at 5 ns), its capture procedure runs as in the table above (the pattern's forced inputs, then one pulse of its clock, or two ``clk_core`` pulses 709 ps apart), and it is unloaded while the next pattern loads. Every unload and output bit that the generator does not mark X is compared with its expected value. A copy of the set with one expected bit flipped must fail on that bit alone. The partition's set runs on the partition's netlist, and its first 32 patterns also run at the top's pins in all four copies at once, with the top's own chains loaded with 0 and not compared. The whole sample at the top would take several hours more, so it was not run there. The top's set runs on the top with the four partitions' netlists.
+- **Fault injection** (same target). The generator draws 100 faults a level with a fixed seed into one group whose fan-out cones are disjoint: 50 that it calls detected by a sampled pattern and 50 that it classes as untestable or not detected, never DI or PT, and none on a node that shift uses. The check forces them all in one more simulation of the sample, a stuck-at fault from time 0 and a transition fault by holding its pin at its initial value from just before the launch edge through the capture edge when it holds that value there. Each detected fault must miscompare on its pattern, every miscompare must lie on a strobe that an injected fault reaches, and no other fault may miscompare on any sampled pattern. The check fails if the list holds fewer than 100 faults or fewer than 50 of either kind. Its hand case (``tests/cases/atpg_check_case``) passes, and its flipped copy, a wrong fault list (a missing strobe, a tied fault called detected, a detected fault called not detected) and the same list held to 100 faults fail, in CI.
+- **STIL read-back** (``make handoff``). Both sets are written in STIL at the top's pins and read back by an independent reader, which holds the signals, the chain lengths and the pattern count to the final netlists and the run; wrong chain lengths, a missing pattern, an unparsed statement and a missing file fail (``scripts/test_checks.sh``, in CI).
+
+What ran: in the second release run of 1.3 (commit 12e827a, run record *Release runs of 1.3, not completed*) the small circuits and the check's hand case passed, and the partition's sample of 224 patterns matched with no miscompare, its flipped bit failed, and its 100 injected faults (50 detected) miscompared exactly as stated, in 3.2 hours at 9 processes (1.8 to 2.9 cycles a second a process). The top's check could not finish beside the rest of that run and was stopped. Its 73 sampled patterns then matched with no miscompare in a run of their own on the same files, with the flipped bit failing, in 2.0 hours at 14 processes (0.5 cycles a second a process). A run of its 100 injected faults alone was stopped unfinished, so the top's injection has not been checked. The partition's first 32 patterns at the top were not run. The STIL files were not written from a release run's sets.

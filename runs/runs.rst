@@ -532,3 +532,23 @@ command writes them with ``--record``.
      - -
      - -
      - -
+   * - :doc:`signoff_06_release_1_3`, commit 12e827a, not completed: the top's pattern check stopped
+     - 2026-12-27
+     - cmu_partition
+     - sign-off
+     - +8.3 ps (sign-off, SS)
+     - 0
+     - +10.0 ps (sign-off, FF)
+     - -
+     - 0
+     - 10,511 um2, 62.7 %
+   * - :doc:`signoff_06_release_1_3`, commit 12e827a, the ECO's top
+     - 2026-12-27
+     - genil_cmu
+     - sign-off
+     - +42.2 ps (sign-off, SS)
+     - 0
+     - +6.7 ps (sign-off, FF)
+     - -
+     - 3,870 (M4.W.3, sampled)
+     - 2,724 um2, 75.1 %

@@ -8,7 +8,7 @@ The top after routing and the ECO of release 1.2, drawn whole: the four partitio
 
 ## Targets and results
 
-**Release 1.3 (scan test patterns) is in progress and not released.** The project's own pattern generator, its checks and the STIL hand-off are in place, and their first runs on release 1.2's final netlists miss every scan coverage target (rows below, run record runs/atpg_01_scan_patterns.rst). Release 1.3's release run (`make signoff` from a clean checkout, then `--release` on both levels and `make handoff` with the STIL files) has not been made. The layouts of release 1.2 are unchanged.
+**Release 1.3 (scan test patterns) is not released: its release run did not complete.** The second attempt, `make signoff` from a clean checkout of commit 12e827a with an empty build folder (runs/signoff_06_release_1_3.rst), rebuilt final netlists identical to release 1.2's, gave release 1.2's sign-off verdicts and own-check figures again, and generated both pattern sets, identical to those of the first runs. In that run the partition's set passed its gate-level check: 224 of its 9,604 patterns sampled, 0 miscompares, the flipped bit failing, and 100 injected faults (50 detected) miscomparing exactly as the generator states. The gate-level check of the top's set could not finish beside the rest of the run (0.45 cycles a second a process, about five more hours) and was stopped, so that run fails on it. The top's 73 sampled patterns then passed the good machine in a run of their own on the same files (no miscompare, the flipped bit failing). The run of its 100 injected faults was started on the idle machine at the end of the session and stopped unfinished. Every scan coverage target is missed. `signoff run --release` and `make handoff` with the STIL files were not run for 1.3. The first attempt (commit 491c811) failed at once on a race between the makes that sign-off now runs side by side, fixed in 12e827a. The layouts of release 1.2 are unchanged.
 
 **Not signed off.** Release 1.2 is the build of commit e822458: release 1.1 (commit a57813e) with one change of the top's register crossing, applied as an ECO on release 1.1's final database of the top. In its release run the partition signs off (SIGNOFF PASS, and `signoff run --release` passes), and the whole run of the ECO's top (signoff/genil_cmu_eco.toml) is OPEN on its DRC of the partitions' memories alone, a fault of the sign-off command (below), with its [frozen] check against release 1.1 passing. The top misses its locked share of the static drop (1.47% against 1.4%) once each partition draws its current at its landings, which the project's own check measures, as in release 1.1. Every figure below comes from that release run (`make signoff` from a clean checkout of commit e822458, 2026-12-27, runs/signoff_05_release_1_2.rst and runs/signoff.csv) unless the last column names another run.
 
@@ -44,10 +44,10 @@ The top after routing and the ECO of release 1.2, drawn whole: the four partitio
 | coverage, lines and branches | 90% | 98.5%, 99.1% | 98.3%, 97.1% | whole runs |
 | mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | whole runs |
 | hand-off views read back | all | 27 views of both levels pass, the top's from the ECO | | `make handoff` on the release run's databases |
-| scan stuck-at test coverage (specification's test target) | >= 99% each level and block | 85.68% (inputs at X) | 95.43% (own cells); block 86.11% | runs/atpg_01_scan_patterns.rst, commits 788c483 and 07d6c7b |
-| scan transition test coverage, clk_core, launch on capture | >= 90% each level and block | 10.96% (inputs at X) | 53.62%; block 12.54% | runs/atpg_01_scan_patterns.rst |
-| scan patterns, test time at 100 MHz shift | | 9,604 | 2,062; block 11,666, 58.8 ms, 1,572 Mbit | runs/atpg_01_scan_patterns.rst |
-| scan patterns in gate-level simulation through the real chains | pass | passed on a development set (67 sampled); final sets not run | not run | `make atpg-check` |
+| scan stuck-at test coverage (specification's test target) | >= 99% each level and block | 85.68% (inputs at X) | 95.43% (own cells); block 86.11% | runs/atpg_01_scan_patterns.rst, commits 788c483 and 07d6c7b; the same patterns in the release run of 1.3 at commit 12e827a |
+| scan transition test coverage, clk_core, launch on capture | >= 90% each level and block | 10.96% (inputs at X) | 53.62%; block 12.54% | as above |
+| scan patterns, test time at 100 MHz shift | | 9,604 | 2,062; block 11,666, 58.8 ms, 1,572 Mbit | as above |
+| scan patterns in gate-level simulation through the real chains, 100 faults injected a level | pass | pass: 224 of 9,604 sampled, 0 miscompares, flipped bit fails; 100 faults as stated (release run of 1.3, commit 12e827a) | good machine: 73 of 2,062 sampled, 0 miscompares, flipped bit fails (a run of its own on the release run's files; stopped in the release run); injection not finished; the partition's set at the top not run | `make atpg-check`, runs/signoff_06_release_1_3.rst |
 
 ## What is closed and what is open
 
@@ -56,11 +56,16 @@ Work toward release 1.3 since release 1.2 (commit e822458), none of it changing 
 - Review rows T1 (the memories have no test path, so the generator takes each macro as an X source whose inputs are unobserved and reports the faults lost there by memory and by class) and T2 (one clock a capture: stuck-at patterns pulse `clk_core`, `clk_ring` or `tck` alone, launch-on-capture patterns pulse `clk_core` twice at 709 ps), with the test notes' scan table, the plan's mode table and the capture constraints' comments corrected (doc/design_review.rst, doc/test.rst *Scan patterns*).
 - The project's own scan test pattern generator (scripts/atpg/): the final netlists with the kit's Liberty, chains traced and held to the flow's reports, stuck-at and transition faults collapsed by equivalence, random patterns with bit-parallel fault simulation, SAT (python-sat) on each fault left, compaction. It matches six small circuits whose every fault class was worked out by hand, and a planted wrong class fails (`make atpg-cases`, in CI).
 - Both sets in STIL at the top's pins, built and read back by `make handoff` (scripts/stil_write.py, scripts/check_stil.py), with failing cases in CI.
-- `make atpg-check`: a sample of each set shifted through the real chains in Icarus and 100 drawn faults a level forced, with its hand case in CI. `make signoff` now runs the generator, the targets and this check.
+- `make atpg-check`: a sample of each set shifted through the real chains in Icarus and 100 drawn faults a level forced, in one group whose fan-out cones are disjoint (the check fails with fewer than 100, or fewer than 50 detected or 50 others), with its hand case in CI. The partition's first 32 patterns also run at the top in all four copies. `--injected-only` splits a sample's check into a good-machine run and an injection run.
+- `make signoff` runs each level's generator and then its gate-level check in the background beside the sign-off runs, then the partition's set at the top, the hand cases and the targets. The side-by-side makes write their content stamps and the generator's engine each to a file of their own, so they no longer race (the first release attempt failed on that).
 
-CI passes on a clean clone of commit 958c744 (`ci: 17 passed, 0 failed`, 52 minutes on the loaded machine); the later commits change only doc/, runs/, signoff/pending and this README.
+CI passes on clean clones of commit 12e827a (`ci: 17 passed, 0 failed`, 38 minutes) and of commit 572c41f (`ci: 17 passed, 0 failed`, 52 minutes beside the release run's checks); the later commits change only doc/, runs/, signoff/pending, a comment in the Makefile and this README.
 
-Open for release 1.3: every coverage target is missed (signoff/pending, row atpg-targets, with the causes and the changes that would recover them), the gate-level check of the final sets (row atpg-check), and the release run itself.
+Open for release 1.3 (signoff/pending):
+
+- The release run itself: `make signoff` from a clean checkout must end with the gate-level check of both sets, then `--release` on both levels and `make handoff` with the STIL files.
+- The gate-level check of the top's set (row atpg-check). Its good machine passed in a run of its own on the release run's files (2.0 hours at 14 processes), its injection was stopped unfinished, it was stopped in the release run itself, where it would have needed about five more hours beside the rest, and the partition's first 32 patterns at the top were not run. A release run needs the top's check with the machine to itself after the sign-off runs, or smaller pattern sets (signoff/pending).
+- Every coverage target is missed (row atpg-targets, with the causes and the changes that would recover them).
 
 Release 1.2 changes these since release 1.1 (commit a57813e):
 
@@ -84,7 +89,7 @@ Closed:
 Open (each has a row in signoff/pending, or is listed here):
 
 - The top's drop share, unchanged by the ECO. With each partition drawing at each landing the current that its own run puts through it, the top reads 1.47% on VDD (over `u_part0`, above the inner histogram column's south end, and 1.42% to 1.44% over the outer column on the other copies) and 1.38% on VSS, against 1.4%. The sum of both levels' worst places with the reserve is 2.16% against 2.4%, and the worst partition cell with the top around it 2.06% with the reserve (2.58% at 1.25 times, against 3%). The sign-off command's own analysis joins every supply pin of a partition to one node and reads 0.94%.
-- The top's DRC sample has 3,870 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d in this release run, same result), and `make drc-nested` stands in.
+- The top's DRC sample has 3,870 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d in the release run of 1.2 and the second release run of 1.3, same result), and `make drc-nested` stands in.
 - The ECO's goal on timing holds release 1.1's worst setup and hold, but not every path alone: a one-off per-endpoint comparison found endpoints outside the fan-out of the rerouted nets up to 0.9 ps worse in setup (76.7 ps or more left) and 0.2 ps in hold (12.1 ps or more left), most likely from the new wires' coupling (runs/eco_01_register_crossing.rst).
 - `access_once` tells two executions from one by the answer time at the pins, one ring cycle apart for a partition access, because the bench may not reach inside the design. A second execution of the cut access itself can't be seen at the pins.
 - The twelve testbench runs took 50.5 s together when timed one after the other on the loaded machine (48.0 s without `access_once`), above the 40 s that the sign-off command advises for all runs; its bench check passed.
