@@ -345,22 +345,23 @@ partition-sources: $(TOP_DIR)/final.odb $(PART_LEF) flow/landings.py
 	@echo "landings: [power] sources of signoff/$(PARTITION).toml written from $(TOP_DIR)/final.def"
 
 # CI
-# The flow runs at full size through detailed routing, then each level is held to its checks.
+# The flow runs at full size through detailed routing, then each level is held to its checks. A
+# level passes only when its session exited with 0, its report ends in the end line that
+# flow/check.tcl writes after the last verdict, and no verdict is FAIL (scripts/flow_checks.sh).
 CHECK_STAGE ?= route
 .PHONY: check-partition check-top
 check-partition: $(PART_DIR)/$(CHECK_STAGE).odb
 	@echo "checks: $(PARTITION) $(CHECK_STAGE)"
 	@rm -f $(PART_DIR)/$(CHECK_STAGE).checks
-	@($(part_env) STAGE=$(CHECK_STAGE) \
-	  $(call run_pnr,flow/check.tcl,$(LOGS)/$(PARTITION).check.log)) || true
-	@cat $(PART_DIR)/$(CHECK_STAGE).checks
-	@! grep -q ' FAIL ' $(PART_DIR)/$(CHECK_STAGE).checks
+	@status=0; ($(part_env) STAGE=$(CHECK_STAGE) \
+	  $(call run_pnr,flow/check.tcl,$(LOGS)/$(PARTITION).check.log)) || status=$$?; \
+	  bash scripts/flow_checks.sh $(PART_DIR)/$(CHECK_STAGE).checks $$status
 check-top: $(TOP_DIR)/$(CHECK_STAGE).odb
 	@echo "checks: $(TOP) $(CHECK_STAGE)"
 	@rm -f $(TOP_DIR)/$(CHECK_STAGE).checks
-	@($(top_env) STAGE=$(CHECK_STAGE) $(call run_pnr,flow/check.tcl,$(LOGS)/$(TOP).check.log)) || true
-	@cat $(TOP_DIR)/$(CHECK_STAGE).checks
-	@! grep -q ' FAIL ' $(TOP_DIR)/$(CHECK_STAGE).checks
+	@status=0; ($(top_env) STAGE=$(CHECK_STAGE) \
+	  $(call run_pnr,flow/check.tcl,$(LOGS)/$(TOP).check.log)) || status=$$?; \
+	  bash scripts/flow_checks.sh $(TOP_DIR)/$(CHECK_STAGE).checks $$status
 
 # The test command of a landing: function, flow, early sign-off and the own checks.
 .PHONY: ci

@@ -188,6 +188,8 @@ foreach {kind side corner label} $checks {
     $label [expr {$excused ? ", listed as $key" : ""}]]
 }
 
+# The last line says that the session ran through every verdict above.
+puts $report end
 close $report
 if {$failures > 0} {
   exit 1

@@ -176,6 +176,19 @@ expect 2 "FAIL gds          views_case: bounding box (0.000, 0.000) to (12.000, 
 expect 2 "FAIL lef          views_case: $cases/views_outline/views_case.lef is missing" make -s --no-print-directory check-views-case VIEWS_CASE=$cases/views_outline VIEWS_KINDS=lef
 expect 2 "FAIL lib ss       views_case: the router did not run" make -s --no-print-directory check-views-case PNR_TOOL=$cases/views_absent_router VIEWS_KINDS=lib
 
+# FLOW CHECKS IN CI
+# The report of make check-partition and check-top (flow/check.tcl) with every verdict and its end
+# line passes. The same report cut after its first three verdicts, as a session that stops in its
+# supply, route or DRC checks leaves it, must fail, and so must an empty report, a report with a
+# FAIL verdict, a whole report from a session that exited with an error, and no report.
+flow_checks() { bash scripts/flow_checks.sh "$@"; }
+expect 0 "flow checks: pass" flow_checks $cases/flow_checks_whole.checks 0
+expect 1 "did not run to its end: no end line after its 3 verdicts" flow_checks $cases/flow_checks_cut.checks 0
+expect 1 "did not run to its end: no end line after its 0 verdicts" flow_checks $cases/flow_checks_empty.checks 0
+expect 1 "flow checks: FAIL, 1 verdict FAIL" flow_checks $cases/flow_checks_setup.checks 1
+expect 1 "exited with status 1" flow_checks $cases/flow_checks_whole.checks 1
+expect 1 "flow_checks_absent.checks was not written" flow_checks $cases/flow_checks_absent.checks 1
+
 # SCAN PATTERNS IN STIL
 # A small top of five chains (two partition copies of two chains and one chain of its own). A chain
 # one flop too long, a file one pattern short of its run and a statement outside the written subset
