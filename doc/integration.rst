@@ -88,7 +88,7 @@ The resets are asserted asynchronously and released inside the block through syn
 #. Hold the resets for at least their minimum lengths, counted with the clocks running.
 #. Release them in any order. The crossings inside the block do not depend on the order.
 #. Wait for the source-table initialization to end (bit 0 of ``STATUS``) before expecting throttle messages.
-#. Configure thresholds, rates and the log over the ring. A register access may be sent in the first ``clk_ring`` cycle after release.
+#. Configure thresholds, rates and the log over the ring. A register access may be sent at once after ``rst_core_n`` rises, and from the third ``clk_ring`` edge after ``rst_ring_n`` rises (*Genil-CMU interface*, section "Resets").
 
 Each reset may also be applied alone at any later time, with the effects given in the interface. Note that a core reset also clears the configuration registers, and software must configure the block again afterwards.
 

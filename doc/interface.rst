@@ -99,7 +99,7 @@ Class c of a port maps to tracked queue ``QMAP[c]`` of that port. A map entry at
     acc = acc + sample - (acc >> w)        w = WEIGHT[q], 0 to 7
     average = acc >> w                     20 bits
 
-The accumulator is 27 bits and starts at 0. Keeping the w fraction bits lets the average reach a steady sample exactly. A change of w takes effect at the next sample and does not rescale the accumulator, so the average steps by a power of two and settles again.
+The accumulator is 27 bits and starts at 0. Keeping the w fraction bits lets the average reach a steady sample exactly. A change of w takes effect at the next sample. Until that sample the average and the level keep their values. The change does not rescale the accumulator, so at that sample the average steps by a power of two and settles again.
 
 The average is the low 20 bits of ``acc >> w``, so it steps by a power of two only while the stepped value still fits in 20 bits. When w is lowered under a deep queue, ``acc >> w`` exceeds 2^20 - 1 and the average wraps until the accumulator has settled. For a steady depth of 45,000 at w = 7 (acc = 5,760,000) and w then set to 2, the first sample gives acc = 4,365,000 and an average of 1,091,250 modulo 2^20, which reads 42,674, and the level follows that value. Software must therefore lower ``WEIGHT[q]`` by d steps only while the average of every queue that uses index q is below 2^(20 - d) (524,288 for one step), and otherwise wait for the queues to drain below that bound. Raising w never wraps.
 
@@ -121,7 +121,7 @@ Each tracked queue has a token bucket ``B`` (8 fraction bits, below one unit) an
     units = min(3, s >> 8)
     B = min(s - 256 * units, 255)
 
-The credit word holds eight 2-bit fields, field c (bits 2c+1:2c) for class c. The units of queue q go to one of the classes that map to q, round-robin: the class that receives them is the first class at or after the queue's pointer (counting upwards, wrapping from 7 to 0) whose map entry selects q, and after a cycle with units above zero the pointer moves to the class after the one served. Every other field is 0. After reset the pointers are 0, B is 0, and the word is 0 while the core is in reset or BIST runs.
+The credit word holds eight 2-bit fields, field c (bits 2c+1:2c) for class c. The units of queue q go to one of the classes that map to q, round-robin: the class that receives them is the first class at or after the queue's pointer (counting upwards, wrapping from 7 to 0) whose map entry selects q, and after a cycle with units above zero the pointer moves to the class after the one served. Every other field is 0. A queue to which no class maps gives its units to no field, and its pointer stays. After reset the pointers are 0, B is 0, and the word is 0 while the core is in reset or BIST runs.
 
 Reports
 ~~~~~~~
@@ -147,7 +147,7 @@ An event whose queue was at level 1 or 2 in the cycle before its sample is appli
 Occupancy log
 ~~~~~~~~~~~~~
 
-Every ``LOG_PERIOD`` cycles a partition writes one record of one queue, round-robin over its ports and queues (queue 0 to Q-1 of local port 0, then of port 1, and so on), into one of two 256-record banks. Writing fills bank 0 first. When a bank is full it is frozen for readout, and writing moves to the other bank if that one is empty. A record that finds both banks full is dropped and counted in ``LOG_DROPPED``, and the round-robin moves on. Writing ``LOG_RELEASE`` empties a frozen bank, and writing restarts in it at record 0 if the other bank is also full.
+Every ``LOG_PERIOD`` cycles a partition writes one record of one queue, round-robin over its ports and queues (queue 0 to Q-1 of local port 0, then of port 1, and so on), into one of two 256-record banks. The period count runs on when ``LOG_PERIOD`` changes, so the first record after a write comes within the new period, and the records follow every ``LOG_PERIOD`` cycles. Writing fills bank 0 first. When a bank is full it is frozen for readout, and writing moves to the other bank if that one is empty. A record that finds both banks full is dropped and counted in ``LOG_DROPPED``, and the round-robin moves on. Writing ``LOG_RELEASE`` empties a frozen bank, and writing restarts in it at record 0 if the other bank is also full. A release of a bank that is not frozen has no effect.
 
 .. list-table:: Log record (64 bits)
    :header-rows: 1
@@ -183,7 +183,7 @@ The global level of every class goes back to every partition (``glb_level``, cla
 Congestion decisions and the source table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds up to two reports from each partition. It takes at most one report every two cycles, round-robin over partitions, and only while a throttle-queue entry is free, the source table is initialized and BIST is not running. Taking a report is the congestion decision. It reserves a throttle-queue entry at once.
+The top holds up to two reports from each partition and takes each partition's reports in the order it offered them. It takes at most one report every two cycles, round-robin over partitions, and only while a throttle-queue entry is free, the source table is initialized and BIST is not running. Taking a report is the congestion decision. It reserves a throttle-queue entry at once.
 
 The source table has one 39-bit entry per source ID:
 
@@ -206,14 +206,14 @@ A tick is 16 core cycles. The tick counter is 15 bits, starts at 0 when the core
 - If the entry is held and (t - last throttle) mod 2^15 < ``HOLDOFF``, the decision is suppressed: the entry's report tick becomes t, no message is sent, and the reserved queue entry is returned.
 - Otherwise the rate becomes max(``RATE_MIN``, rate - ``STEP[v]``) (no wrap below 0), both ticks become t, held is set, and a throttle message is queued.
 
-In cycles that no decision and no register read need, a sweep walks the table in address order. An entry with rate below 255 whose report tick is at least ``QUIET`` ticks old is raised to min(255, rate + ``RATE_UP``), its report tick becomes t, and a release message is queued. The sweep reserves a queue entry for each message. While none is free it waits at that entry. Decisions, register reads and the sweep share one read-modify-write pipeline. Two operations on one source take effect in the order in which they entered the pipeline, and the later sees the result of the earlier.
+In cycles that no decision and no register read need, a sweep walks the table in address order. An entry with rate below 255 whose report tick is at least ``QUIET`` ticks old is raised to min(255, rate + ``RATE_UP``), its report tick becomes t, and a release message is queued. The sweep reserves a queue entry for each message. While none is free it waits at that entry. A pass takes 8,192 cycles (512 ticks) when no decision or read takes a slot, and longer when they do or when the sweep waits. An entry counts as quiet for only 2^15 - ``QUIET`` ticks in every 2^15, so with ``QUIET`` above 32,256 a pass can miss that window every time and leave the entry unraised. Decisions, register reads and the sweep share one read-modify-write pipeline. Two operations on one source take effect in the order in which they entered the pipeline, and the later sees the result of the earlier.
 
 After each core reset and after each BIST run the table is initialized to rate 255, ticks 0 and held 0, which takes 2,048 cycles. No report is taken, and the sweep does not run, until it ends.
 
 Throttle stream
 ~~~~~~~~~~~~~~~
 
-Messages leave in the order of their decisions and sweep raises. The queue holds 256 messages. Because every message has a queue entry reserved before its table read, no message is ever dropped when ``thr_ready`` is held low: the top stops taking reports instead. ``thr_data`` is stable while ``thr_valid`` is high and ``thr_ready`` low.
+Messages leave in the order of their decisions and sweep raises. The queue holds 256 messages. Because every message has a queue entry reserved before its table read, no message is ever dropped when ``thr_ready`` is held low: the top stops taking reports instead. ``thr_data`` is stable while ``thr_valid`` is high and ``thr_ready`` low. Once high, ``thr_valid`` stays high until the message is taken, except that a core reset or the start of BIST empties the queue.
 
 .. list-table:: Throttle message (128 bits)
    :header-rows: 1
@@ -246,7 +246,7 @@ Latency
 
 With the queue empty and ``thr_ready`` high, the first cycle of a throttle message at the pins comes at most 16 cycles after the decision. The benchmark figure ``decision_to_message_cycles`` counts edges from the report's first cycle at the partition boundary (the event's sampling edge plus 2) to the message's first cycle with ``thr_valid`` high.
 
-A depth sample that changes a queue's level changes the pacer's rate at most 12 edges after the edge that samples the event at the pins. The pipeline below takes 9. Edge 1 samples the event. At edge 2 the average, at edge 3 the level and at edge 4 the partition's count is updated. The top registers the counts at edge 5 and the global levels at edge 6. The partition registers the global levels at edge 7 and chooses the new rate at edge 8. The credit word at edge 9 is the first that is paced by the new rate. ``depth_to_credit_cycles`` is measured at a rate of at least one unit a cycle, where the word changes at edge 9.
+A depth sample that changes a queue's level changes the pacer's rate at most 12 edges after the edge that samples the event at the pins. The pipeline below takes 9. Edge 1 samples the event. At edge 2 the average, at edge 3 the level and at edge 4 the partition's count is updated. The top registers the counts at edge 5 and the global levels at edge 6. The partition registers the global levels at edge 7 and chooses the new rate at edge 8. The credit word at edge 9 is the first that is paced by the new rate. For a change of the queue's own level the rate is chosen at edge 4, and the credit word at edge 5 is the first that it paces. ``depth_to_credit_cycles`` is measured at a rate of at least one unit a cycle, where the word changes at edge 9.
 
 Register ring
 -------------
@@ -274,9 +274,9 @@ A packet is a head word with ``ring_in_head`` high, followed in the next cycle b
    * - 15:0
      - word address
 
-A request with node equal to ``RING_NODE`` and response 0 is taken, and every other word is forwarded. The node answers each request it takes exactly once, with a head word that copies node, write, tag and address, sets response and status, and is followed by a data word for a read. It holds one request at a time: a request for the node that arrives while an earlier one is not yet answered is forwarded unchanged, so the requester sees it return and may send it again. Forwarded words are delayed by one ``clk_ring`` cycle, or by up to three while the node's two-word buffer holds words. The node starts a response only in a cycle in which the buffer is empty and the input slot is idle, so a response never splits or overwrites another packet.
+A request with node equal to ``RING_NODE`` and response 0 is taken, and every other word is forwarded. The node answers each request it takes exactly once, with a head word that copies node, write, tag and address, sets response and status, and is followed by a data word for a read. The data word of a read answered RETRY or ERROR is 0. It holds one request at a time: a request for the node that arrives while an earlier one is not yet answered (up to and including the ``clk_ring`` edge that sends the last word of the response) is forwarded unchanged, so the requester sees it return and may send it again. Forwarded words are delayed by one ``clk_ring`` cycle, or by up to three while the node's two-word buffer holds words. The node starts a response only in a cycle in which the buffer is empty and the input slot is idle, so a response never splits or overwrites another packet.
 
-Register accesses cross into ``clk_core`` through a four-phase request and acknowledge. An access answers OK, RETRY (the resource found no free cycle within 64 cycles, so software should repeat it) or ERROR (an unmapped address, a write to a read-only register, the core in reset, or BIST running). The response leaves the node at most 40 ``clk_ring`` cycles after the request's head word arrived. From the first ``clk_ring`` edge after ``rst_ring_n`` is asserted until the node leaves reset, ``ring_out_valid`` is low and words at the input are dropped. A word sent at the edge before the assertion stays at the pins until that first edge.
+Register accesses cross into ``clk_core`` through a four-phase request and acknowledge. An access answers OK, RETRY (the resource found no free cycle within 64 cycles, so software should repeat it) or ERROR (an unmapped address, a write to a read-only register, the core in reset, or BIST running). The response leaves the node at most 40 ``clk_ring`` cycles after the request's head word arrived, as long as the input has an idle cycle after each packet. A response waits for idle input cycles, so words that arrive back to back delay it. From the first ``clk_ring`` edge after ``rst_ring_n`` is asserted until the node leaves reset, ``ring_out_valid`` is low and words at the input are dropped. A word sent at the edge before the assertion stays at the pins until that first edge.
 
 Address map
 ~~~~~~~~~~~
@@ -375,12 +375,14 @@ Top registers
      - ``MESSAGES``
      - RO
      - 0
-     - messages sent, wrapping
+     - messages taken (``thr_valid`` and ``thr_ready`` high), wrapping
    * - 0x042
      - ``SUPPRESSED``
      - RO
      - 0
      - decisions suppressed by the hold-off, wrapping
+
+Bits outside a register's listed fields read 0 and are ignored on a write, in this table and in the partition's below.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -412,7 +414,7 @@ Partition registers
      - ``LOG_STATUS``
      - RO
      - 0
-     - 0 bank 0 frozen, 1 bank 1 frozen, 2 bank being written, 11:3 records in that bank
+     - 0 bank 0 frozen, 1 bank 1 frozen, 2 bank being written, 11:3 records in that bank; with both banks frozen, bit 2 is the bank filled last and the count is 256
    * - 0x004
      - ``LOG_RELEASE``
      - WO
@@ -574,7 +576,7 @@ Each reset is asserted asynchronously and released through its own synchronizer,
      - what it does alone
    * - ``rst_core_n``
      - 16 ns (4 ``clk_ring`` cycles)
-     - Clears all core state and configuration, the credit words, the throttle stream, the partitions and the BIST sequencer. The ring side sees it within 3 ``clk_ring`` cycles, drops a request in flight and answers it ERROR, and answers ERROR until the core is out of reset. The source table is initialized after release.
+     - Clears all core state and configuration, the credit words, the throttle stream, the partitions and the BIST sequencer. The ring side sees it within 3 ``clk_ring`` cycles, drops a request in flight and answers it ERROR, and answers ERROR until the core is out of reset. The source table is initialized after release. Events sampled from the sixth ``clk_core`` edge after ``rst_core_n`` rises are counted, and the credit word registered at the seventh is the first that is paced, each one edge later when the rise falls close to an edge.
    * - ``rst_ring_n``
      - 16 ns (4 ``clk_ring`` cycles)
      - Clears the ring node and the ring side of the crossing. A request already taken by the core completes there once, and its response is lost. The core sees the ring reset and takes no new request until the ring side has been idle since.
