@@ -59,7 +59,7 @@ Work toward release 1.3 since release 1.2 (commit e822458), none of it changing 
 - `make atpg-check`: a sample of each set shifted through the real chains in Icarus and 100 drawn faults a level forced, in one group whose fan-out cones are disjoint (the check fails with fewer than 100, or fewer than 50 detected or 50 others), with its hand case in CI. The partition's first 32 patterns also run at the top in all four copies. `--injected-only` splits a sample's check into a good-machine run and an injection run.
 - `make signoff` runs each level's generator and then its gate-level check in the background beside the sign-off runs, then the partition's set at the top, the hand cases and the targets. The side-by-side makes write their content stamps and the generator's engine each to a file of their own, so they no longer race (the first release attempt failed on that).
 
-CI passes on clean clones of commit 12e827a (`ci: 17 passed, 0 failed`, 38 minutes) and of commit 572c41f (`ci: 17 passed, 0 failed`, 52 minutes beside the release run's checks); the later commits change only doc/, runs/, signoff/pending, a comment in the Makefile and this README.
+CI passes on a clean clone of commit acc318a (`ci: 17 passed, 0 failed`, 20 minutes, with the flow checks' end lines and their failing cases), as it did on commits 12e827a (38 minutes) and 572c41f (52 minutes beside the release run's checks); the later commits change only doc/ and this README.
 
 Open for release 1.3 (signoff/pending):
 
@@ -77,10 +77,10 @@ Release 1.2 changes these since release 1.1 (commit a57813e):
 
 Closed:
 
-- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes (doc/integration.rst), test notes (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1, P1 to P5, B1 to B3, C1 to C4, E1, E2, T1 and T2).
+- Specification (doc/plan.rst), interface (doc/interface.rst, with the outcomes at the pins and in the registers, the ring node's 40-cycle response bound under its condition of an idle input cycle after each packet, and the first counted event and paced credit word after a core reset), integration notes (doc/integration.rst, with when the first register access may follow each reset), test notes (doc/test.rst) and the design review table (doc/design_review.rst, rows R1 to R11, S1 to S4, I1, P1 to P5, B1 to B3, C1 to C4, E1, E2, T1 and T2).
 - RTL of both levels at full size, frozen at commit 0a47c93, with the crossing's fix of release 1.2 as a patch (eco/cmu_reg_crossing.patch).
 - Self-checking testbench with a reference model: twelve runs, all passing on the patched RTL and on both netlists of each level (gatesim), including a 10,000-cycle all-port phase, BIST with injected memory faults, and `access_once`.
-- Flow from synthesis to routed GDS at both levels, as for release 1.1, and the ECO stage on the top's final database.
+- Flow from synthesis to routed GDS at both levels, as for release 1.1, and the ECO stage on the top's final database. CI holds each routed level to its flow checks (`make check-partition`, `make check-top`), which pass only when the router session exited with 0, its report ends in the end line written after the last verdict, and no verdict is FAIL (scripts/flow_checks.sh); a report cut after its first verdicts, an empty report, a FAIL verdict, a failed session and a missing report fail (tests/cases/flow_checks_*, in CI).
 - The partition, signed off: SIGNOFF PASS in the release run of 1.2, and its release run passes.
 - The ECO of the top: its whole run is OPEN on the sign-off command's DRC fault alone, with its [frozen] check and every goal passing (runs/eco_01_register_crossing.rst).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, the top's from the ECO, each read back by `scripts/check_views.py`.
