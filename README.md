@@ -89,7 +89,7 @@ Closed:
 Open (each has a row in signoff/pending, or is listed here):
 
 - The top's drop share, unchanged by the ECO. With each partition drawing at each landing the current that its own run puts through it, the top reads 1.47% on VDD (over `u_part0`, above the inner histogram column's south end, and 1.42% to 1.44% over the outer column on the other copies) and 1.38% on VSS, against 1.4%. The sum of both levels' worst places with the reserve is 2.16% against 2.4%, and the worst partition cell with the top around it 2.06% with the reserve (2.58% at 1.25 times, against 3%). The sign-off command's own analysis joins every supply pin of a partition to one node and reads 0.94%.
-- The top's DRC sample has 3,870 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d in the release run of 1.2 and the second release run of 1.3, same result), and `make drc-nested` stands in.
+- The top's DRC sample has 3,870 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d in the release run of 1.2, the second release run of 1.3 and alone on the ECO's top rebuilt from a clean checkout of commit acc318a, same result), and `make drc-nested` stands in.
 - The ECO's goal on timing holds release 1.1's worst setup and hold, but not every path alone: a one-off per-endpoint comparison found endpoints outside the fan-out of the rerouted nets up to 0.9 ps worse in setup (76.7 ps or more left) and 0.2 ps in hold (12.1 ps or more left), most likely from the new wires' coupling (runs/eco_01_register_crossing.rst).
 - `access_once` tells two executions from one by the answer time at the pins, one ring cycle apart for a partition access, because the bench may not reach inside the design. A second execution of the cut access itself can't be seen at the pins.
 - The twelve testbench runs took 50.5 s together when timed one after the other on the loaded machine (48.0 s without `access_once`), above the 40 s that the sign-off command advises for all runs; its bench check passed.
