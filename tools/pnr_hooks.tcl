@@ -26,6 +26,13 @@ proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
 
+# LAYERS OF ONE NET
+# laypnr keeps a net to a range of routing layers, apart from the ways into its pins, in global
+# and detailed route alike.
+proc keep_net_layers {net_name range} {
+  set_net_routing -layers $range $net_name
+}
+
 # DETAILED ROUTE
 proc route_options {stop_file} {
   return [list -droute_stop_file $stop_file]
