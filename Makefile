@@ -27,6 +27,7 @@ CHECK_TOP_DIR ?= $(TOP_DIR)
 CHECK_RTL_FILES ?= $(RTL_FILES)
 TOP_CONFIG ?= signoff/$(TOP).toml
 TOP_RUN ?= build/signoff/$(TOP)
+PARTITION_RUN ?= build/signoff/$(PARTITION)
 
 # STAGE SETTINGS
 PLACE_DENSITY ?= 0.7
@@ -555,9 +556,12 @@ flat-timing-case:
 # CLOCK SLEW
 # Every pin of each level's clock network, from the clock ports through buffers, gates and muxes
 # to the register, latch, memory and partition clock pins, is read in each mode and corner on the
-# final netlist and parasitics, against the limit that the mode's SDC sets on clock paths. A run
-# fails on a pin over its limit, on an SDC with no clock-path limit, and on a network with no
-# pins. At most four sessions run at once. The inputs are copied first, as for flat timing.
+# final netlist, against the limit that the mode's SDC sets on clock paths. The parasitics are
+# those that the level's sign-off run extracted for the corner, since the router's own extraction
+# reads less slew on long wires (tools/README.rst). The check fails where that run is missing or
+# was made on another final DEF, so the level's sign-off run comes first. A run fails on a pin
+# over its limit, on an SDC with no clock-path limit, and on a network with no pins. At most four
+# sessions run at once. The inputs are copied first, as for flat timing.
 CLOCK_SLEW_DIR := build/clock_slew
 CLOCK_SLEW_INPUTS := $(CLOCK_SLEW_DIR)/inputs
 CLOCK_SLEW_JOBS ?= 4
@@ -585,9 +589,18 @@ clock-slew-runs: $(foreach run,$(clock_slew_runs),$(CLOCK_SLEW_DIR)/$(run).figur
 
 $(CLOCK_SLEW_INPUTS)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@for level in $(PARTITION):$(PART_DIR) $(TOP):$(CHECK_TOP_DIR); do for file in final.v final.spef; do \
-	  test -s $${level#*:}/$$file || { echo "clock slew: $${level#*:}/$$file is missing"; exit 1; }; \
-	  cp $${level#*:}/$$file $(@D)/$${level%%:*}.$${file#final.}; done; done
+	@rm -f $(@D)/*.v $(@D)/*.spef
+	@for level in $(PARTITION):$(PART_DIR):$(PARTITION_RUN) $(TOP):$(CHECK_TOP_DIR):$(TOP_RUN); do \
+	  IFS=: read -r name dir run <<< "$$level"; \
+	  for file in $$dir/final.v $$dir/final.def $$run/layout/final.def; do \
+	    test -s $$file || { echo "clock slew: $$file is missing"; exit 1; }; done; \
+	  cmp -s $$dir/final.def $$run/layout/final.def \
+	    || { echo "clock slew: the sign-off run in $$run was made on another layout than $$dir/final.def"; exit 1; }; \
+	  cp $$dir/final.v $(@D)/$$name.v; \
+	  for corner in $(VIEW_CORNERS); do spef=$$run/parasitics/$${corner^^}.spef; \
+	    test -s $$spef || { echo "clock slew: $$spef is missing"; exit 1; }; \
+	    cp $$spef $(@D)/$$name.$$corner.spef; done; \
+	done
 	@for corner in $(VIEW_CORNERS); do cp $(call part_lib,$$corner) $(@D)/$(PARTITION)_$$corner.lib; done
 	@sha256sum $(@D)/*.v $(@D)/*.spef $(@D)/*.lib > $@
 
@@ -598,7 +611,8 @@ $(CLOCK_SLEW_DIR)/%.figures: $(CLOCK_SLEW_INPUTS)/inputs.sha256 scripts/clock_sl
 	@rm -f $@
 	@DESIGN=$(call run_word,1,$*) MODE=$(call run_word,2,$*) CORNER=$(call run_word,3,$*) FIGURES=$@ \
 	  MODE_SDC=constraints/$(call run_word,1,$*)_$(call run_word,2,$*).sdc \
-	  NETLIST=$(CLOCK_SLEW_INPUTS)/$(call run_word,1,$*).v SPEF=$(CLOCK_SLEW_INPUTS)/$(call run_word,1,$*).spef \
+	  NETLIST=$(CLOCK_SLEW_INPUTS)/$(call run_word,1,$*).v \
+	  SPEF=$(CLOCK_SLEW_INPUTS)/$(call run_word,1,$*).$(call run_word,3,$*).spef \
 	  BLOCK_LIBS="$(if $(filter $(TOP),$(call run_word,1,$*)),$(CLOCK_SLEW_INPUTS)/$(PARTITION)_$(call run_word,3,$*).lib)" \
 	  $(call run_timing,scripts/clock_slew.tcl,$(CLOCK_SLEW_DIR)/$*.log) \
 	  || { grep -E 'ERROR|Error' $(CLOCK_SLEW_DIR)/$*.log | tail -n 10 || true; }
@@ -901,7 +915,8 @@ vt-count:
 	  python3 scripts/count_vt.py $${level#*:}/final.def | sed "s/^/vt $${level%%:*}: /"; \
 	done
 
-# The own checks that need no sign-off run go side by side with the partition's run.
+# The own checks that need no sign-off run go side by side with the partition's run; the nested
+# DRC, the drop shares and the clock slew read the sign-off runs' results, and follow them.
 ECO_CHECKS = CHECK_TOP_DIR=$(ECO_DIR) CHECK_RTL_FILES="$(ECO_RTL_FILES)" TOP_CONFIG=signoff/$(TOP)_eco.toml \
   TOP_RUN=build/signoff/$(TOP)_eco
 signoff: route views eco pictures reports
@@ -910,12 +925,12 @@ signoff: route views eco pictures reports
 	$(MAKE) --no-print-directory signoff-partition > build/signoff/partition.out 2>&1 & partition=$$!; \
 	echo "=== scan patterns, in the background"; \
 	$(MAKE) --no-print-directory atpg-signoff $(ECO_CHECKS) > build/signoff/atpg.out 2>&1 & patterns=$$!; \
-	for target in eco-test-frozen reset-check equiv check-floorplan flat-timing clock-slew scan-shift vt-count; do \
+	for target in eco-test-frozen reset-check equiv check-floorplan flat-timing scan-shift vt-count; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	echo "=== signoff-partition"; wait $$partition || { status=1; partition_failed=1; }; cat build/signoff/partition.out; \
 	if [ -n "$${partition_failed:-}" ]; then echo "=== signoff-partition: FAIL"; fi; \
-	for target in signoff-eco drc-nested ir-share; do \
+	for target in signoff-eco drc-nested ir-share clock-slew; do \
 	  echo "=== $$target"; $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || { status=1; echo "=== $$target: FAIL"; }; \
 	done; \
 	echo "=== scan patterns"; wait $$patterns || status=1; cat build/signoff/atpg.out; \

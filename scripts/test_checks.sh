@@ -165,6 +165,21 @@ expect 1 "FAIL ir share: top: no sign-off report" \
 expect 2 "fail, 65 clock pins over their limit" make -s --no-print-directory clock-slew-case
 expect 2 "fail, no clock pin found" make -s --no-print-directory clock-slew-case \
   CLOCK_SLEW_CASE_SDC=$cases/clock_slew_virtual_clock.sdc
+# The check reads the parasitics of each level's sign-off run. In tests/cases/clock_slew_inputs,
+# "level" stands for a level's flow folder and each run_* folder for a sign-off run: run_same was
+# made on level's final DEF and has the parasitics of all three corners, run_other was made on
+# another DEF, run_no_tt lacks the TT parasitics, and run_absent does not exist.
+slew_inputs=$cases/clock_slew_inputs
+clock_slew_inputs() {
+  rm -rf build/clock_slew_case
+  make -s --no-print-directory build/clock_slew_case/inputs/inputs.sha256 CLOCK_SLEW_DIR=build/clock_slew_case \
+    PART_DIR=$slew_inputs/level CHECK_TOP_DIR=$slew_inputs/level PARTITION_RUN=$slew_inputs/run_same "$@"
+}
+expect 0 "" clock_slew_inputs TOP_RUN=$slew_inputs/run_same
+expect 2 "clock slew: the sign-off run in $slew_inputs/run_other was made on another layout than $slew_inputs/level/final.def" \
+  clock_slew_inputs TOP_RUN=$slew_inputs/run_other
+expect 2 "clock slew: $slew_inputs/run_no_tt/parasitics/TT.spef is missing" clock_slew_inputs TOP_RUN=$slew_inputs/run_no_tt
+expect 2 "clock slew: $slew_inputs/run_absent/layout/final.def is missing" clock_slew_inputs TOP_RUN=$slew_inputs/run_absent
 
 # PARTITION OUTPUT SLEW IN FLAT TIMING
 expect 2 "verdict slew fail, 2 pins on partition outputs' nets above 90% of their limit" \

@@ -1,0 +1,2 @@
+library (clock_slew_inputs_ss) {
+}

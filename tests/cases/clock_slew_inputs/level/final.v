@@ -1,0 +1,2 @@
+module clock_slew_inputs ();
+endmodule
