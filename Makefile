@@ -226,6 +226,13 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_CHANGES := $(ECO_DIR)/changes.txt
 eco_env = $(top_env) STAGE_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
+# The top's clock net clknet_5_1_0_clk_core joins a BUFx24, the largest buffer there is, to two
+# buffers 103 um to either side of it. Routed on M5, as the top's route leaves it, its far load
+# reads 62.4 ps of slew at SS from sign-off's parasitics, against the SDC's 60 ps on clock paths.
+# The ECO routes it again on M6 and M7, whose resistance a micron is about two thirds of M5's.
+ECO_CLOCK_NETS := clknet_5_1_0_clk_core
+ECO_CLOCK_NET_LAYERS := M6-M7
+
 .PHONY: eco
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.chains $(ECO_DIR)/final.clocks
 
@@ -256,10 +263,11 @@ $(ECO_CHANGES): $(ECO_DIR)/changes.stamp
 
 $(ECO_DIR)/final.stamp: $(ECO_CHANGES) $(TOP_DIR)/final.odb $(TOP_SDC) flow/common.tcl $(PNR_HOOKS) \
   flow/top/eco_apply.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(ECO_CLOCK_NETS) $(ECO_CLOCK_NET_LAYERS))
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
 	@echo "ECO: $(TOP), from $(TOP_DIR)/final.odb"
 	@$(eco_env) ECO_START=$(TOP_DIR)/final.odb ECO_CHANGES=$(ECO_CHANGES) \
+	  ECO_CLOCK_NETS="$(ECO_CLOCK_NETS)" ECO_CLOCK_NET_LAYERS=$(ECO_CLOCK_NET_LAYERS) \
 	  $(call run_pnr,flow/top/eco_apply.tcl,$(LOGS)/$(TOP)_eco.log)
 	@grep -E '^(eco_|setup_|hold_|router_|wiring_)' $(ECO_DIR)/final.summary | cut -c1-160
 $(addprefix $(ECO_DIR)/,route.odb route.def final.def final.v final.spef): $(ECO_DIR)/final.odb ;

@@ -18,6 +18,10 @@ reason = "the OA211 gate that computed the old set term of u_crossing.core_orpha
 
 # The change needs one new gate and the nets of the three gates reused in place, and leaves every
 # path that it does not touch as release 1.1 timed it (setup +42.2 ps at SS, hold +6.7 ps at FF).
+# The clock net clknet_5_1_0_clk_core is routed again on M6 and M7 with its cells kept in place
+# (ECO_CLOCK_NETS in the Makefile), and the router moves the wires of twenty neighbouring nets on
+# M4 to M7 to make room for it, so 32 nets change: the crossing's eleven, the clock net and those
+# twenty.
 [[goal]]
 figure = "cells_added"
 max = 1
@@ -32,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 11
+max = 32
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -240,6 +240,22 @@ foreach name [dict keys $touched] {
   }
   lappend rerouted $name
 }
+
+# CLOCK NETS ON UPPER LAYERS
+# Each net of ECO_CLOCK_NETS loses its wires and is routed again within the layers of
+# ECO_CLOCK_NET_LAYERS, apart from the ways into its pins. Its cells, their places and its pins
+# stay as they are.
+foreach name $::env(ECO_CLOCK_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    error "eco: $name is no clock net of the start"
+  }
+  keep_net_layers $name $::env(ECO_CLOCK_NET_LAYERS)
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
 global_route -end_incremental
 lassign [split $::env(ROUTING_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
