@@ -218,3 +218,10 @@ Release 1.2
 
 Release 1.2 is release 1.1 with one change of the top's logic, in the core side of the register crossing (*Genil-CMU design review*, row E1). The partitions are unchanged. The change was made as an ECO on release 1.1's final database of the top (``make eco``), and the ports, pin shapes and order, outline, clock tree, scan chains and supply grid of the top are unchanged. The released top has no spare cells, so the ECO adds one standard cell (an OR4, placed on filler sites beside the crossing's logic), rewires three gates in place and removes one. It therefore changes the base layers and is not a metal-only change, so the chip needs new masks from the front-end layers up. Only the nets that gained or lost a pin were routed again. ``make handoff`` takes the top's views from the ECO's database, and the partition's from its own flow as before.
 
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 with one clock net of the top routed again, ``clknet_5_1_0_clk_core``, which joins a BUFx24 to two clock buffers 103 um to either side of it. Routed on M5, its far load, ``clkbuf_6_2_0_clk_core/A``, read 62.4 ps of slew at SS with the sign-off command's parasitics, against the 60 ps that the SDC sets on clock paths; the ECO stage now routes the net on M6 and M7, which gives 58.1 ps. Cells, their places, fill, pins and the supply grid are those of release 1.2, and only signal wires and vias from M2 and V2 up change, on 24 nets: the clock net, twenty neighbouring nets whose wires the router moved to make room for it, and three of the crossing's nets, routed again beside it. Against release 1.2 this is a metal-only change. The clock of ``clkbuf_6_2_0_clk_core``'s branch comes 2.2 ps earlier at SS, so the top's worst setup path, from ``u_part2`` into ``u_aggregator.count_east[4][4]``, reads +40.0 ps where it read +42.2 ps. The partitions are unchanged.
+
+The hand-off SPEF comes from the router's extraction, which cuts a long wire into many short segments where the sign-off command's extraction lumps it into a few, and so reads less slew at the far end of a long wire: 51.8 ps at ``clkbuf_6_2_0_clk_core/A`` on release 1.2's top, where the sign-off command read 62.4 ps.

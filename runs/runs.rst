@@ -552,3 +552,13 @@ command writes them with ``--record``.
      - -
      - 3,870 (M4.W.3, sampled)
      - 2,724 um2, 75.1 %
+   * - :doc:`eco_02_clock_net`, commit 59d01a9, release 1.2.1: the clock net ``clknet_5_1_0_clk_core`` routed again on M6 and M7; clock-pin slew 58.1 ps at SS with sign-off's parasitics
+     - 2026-12-28
+     - genil_cmu
+     - sign-off
+     - +40.0 ps (sign-off, SS)
+     - 0
+     - +6.7 ps (sign-off, FF)
+     - -
+     - 3,870 (M4.W.3, sampled)
+     - 2,724 um2, 75.1 %

@@ -37,8 +37,8 @@ genil_cmu,exceptions,31
 genil_cmu,hold_slack_ns,0.006741
 genil_cmu,max_delays_ns,34.709
 genil_cmu,period_ns,0.709
-genil_cmu,power_mw,506.018
-genil_cmu,setup_slack_ns,0.042194
+genil_cmu,power_mw,506.022
+genil_cmu,setup_slack_ns,0.040016
 genil_cmu,synth_cells,10867
 genil_cmu,timed_endpoints,46740
-genil_cmu,wire_length_um,247307
+genil_cmu,wire_length_um,247336

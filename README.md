@@ -4,25 +4,25 @@ Genil-CMU is the telemetry and congestion management unit of a 32-port CXL switc
 
 ![Top level after routing](doc/layout_genil_cmu.png)
 
-The top after routing and the ECO of release 1.2, drawn whole: the four partitions at the corners (red, the east pair mirrored), the source-table and throttle-queue memories on the spine (blue), and the M8 and M9 supply mesh. doc/layout_cmu_partition.png shows the partition. Both pictures are made by `make pictures` (flow/picture.py) from the GDS of the release run of 1.2 named below.
+The top after routing and the ECOs of releases 1.2 and 1.2.1, drawn whole: the four partitions at the corners (red, the east pair mirrored), the source-table and throttle-queue memories on the spine (blue), and the M8 and M9 supply mesh. doc/layout_cmu_partition.png shows the partition. Both pictures are made by `make pictures` (flow/picture.py) from the GDS of release 1.2.1's build named below; at this scale they are the same as release 1.2's.
 
 ## Targets and results
 
-**Release 1.3 (scan test patterns) is not released: its release run did not complete.** The second attempt, `make signoff` from a clean checkout of commit 12e827a with an empty build folder (runs/signoff_06_release_1_3.rst), rebuilt final netlists identical to release 1.2's, gave release 1.2's sign-off verdicts and own-check figures again, and generated both pattern sets, identical to those of the first runs. In that run the partition's set passed its gate-level check: 224 of its 9,604 patterns sampled, 0 miscompares, the flipped bit failing, and 100 injected faults (50 detected) miscomparing exactly as the generator states. The gate-level check of the top's set could not finish beside the rest of the run (0.45 cycles a second a process, about five more hours) and was stopped, so that run fails on it. The top's 73 sampled patterns then passed the good machine in a run of their own on the same files (no miscompare, the flipped bit failing). The run of its 100 injected faults was started on the idle machine at the end of the session and stopped unfinished. Every scan coverage target is missed. `signoff run --release` and `make handoff` with the STIL files were not run for 1.3. The first attempt (commit 491c811) failed at once on a race between the makes that sign-off now runs side by side, fixed in 12e827a. The layouts of release 1.2 are unchanged.
+**Release 1.3 (scan test patterns) is not released: its release run did not complete.** The second attempt, `make signoff` from a clean checkout of commit 12e827a with an empty build folder (runs/signoff_06_release_1_3.rst), rebuilt final netlists identical to release 1.2's, gave release 1.2's sign-off verdicts and own-check figures again, and generated both pattern sets, identical to those of the first runs. In that run the partition's set passed its gate-level check: 224 of its 9,604 patterns sampled, 0 miscompares, the flipped bit failing, and 100 injected faults (50 detected) miscomparing exactly as the generator states. The gate-level check of the top's set could not finish beside the rest of the run (0.45 cycles a second a process, about five more hours) and was stopped, so that run fails on it. The top's 73 sampled patterns then passed the good machine in a run of their own on the same files (no miscompare, the flipped bit failing). The run of its 100 injected faults was started on the idle machine at the end of the session and stopped unfinished. Every scan coverage target is missed. `signoff run --release` and `make handoff` with the STIL files were not run for 1.3. The first attempt (commit 491c811) failed at once on a race between the makes that sign-off now runs side by side, fixed in 12e827a. That work changes no layout, and its patterns, generated from release 1.2's final netlists, serve release 1.2.1, whose netlists are the same byte for byte.
 
-**Not signed off.** Release 1.2 is the build of commit e822458: release 1.1 (commit a57813e) with one change of the top's register crossing, applied as an ECO on release 1.1's final database of the top. In its release run the partition signs off (SIGNOFF PASS, and `signoff run --release` passes), and the whole run of the ECO's top (signoff/genil_cmu_eco.toml) is OPEN on its DRC of the partitions' memories alone, a fault of the sign-off command (below), with its [frozen] check against release 1.1 passing. The top misses its locked share of the static drop (1.47% against 1.4%) once each partition draws its current at its landings, which the project's own check measures, as in release 1.1. Every figure below comes from that release run (`make signoff` from a clean checkout of commit e822458, 2026-12-27, runs/signoff_05_release_1_2.rst and runs/signoff.csv) unless the last column names another run.
+**Not signed off.** Release 1.2.1 is the build of commit 59d01a9: release 1.2 (commit e822458) with one clock net of the top, `clknet_5_1_0_clk_core`, routed again on M6 and M7 by the ECO stage, so that the slew at its far load, `clkbuf_6_2_0_clk_core/A`, is under the SDC's 60 ps on clock paths with the sign-off command's parasitics (58.1 ps at SS, where release 1.2 read 62.4 ps). Against release 1.2 it is a metal-only change: cells, places, fill, pins and the supply grid are kept, and 24 nets change their wires. Release 1.2 is release 1.1 (commit a57813e) with one change of the top's register crossing, applied as an ECO on release 1.1's final database of the top. The partition signs off (SIGNOFF PASS, and `signoff run --release` passes), and the whole run of the ECO's top (signoff/genil_cmu_eco.toml) is OPEN on its DRC of the partitions' memories alone, a fault of the sign-off command (below), with its [frozen] check against release 1.1 and every goal passing. The top misses its locked share of the static drop (1.47% against 1.4%) once each partition draws its current at its landings, which the project's own check measures, as in release 1.1. Every figure below comes from the build of commit 59d01a9 in the session of 2026-12-28, in a build folder that was empty at its start: `make route views eco`, the whole sign-off runs of both levels (`make signoff-partition`, `make signoff-eco`, runs/eco_02_clock_net.rst and runs/signoff.csv) and the own checks on their results, unless the last column names another run. That build was not a clean checkout's `make signoff`: the scan patterns of release 1.3 were not generated in it.
 
 | target | limit | cmu_partition | genil_cmu (ECO) | from |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 28 passed | OPEN, 29 passed, open: drc (tool) | whole runs |
 | release bars (`signoff run --release`) | pass | PASS, 29 passed | FAIL, 30 passed; failed: drc (its pending row does not hold at a release) | release runs on the same GDS |
-| ECO against release 1.1 ([frozen]: ports, pins, pin order, outline, clock tree, placement) | kept | | pass; 1 cell added, 1 removed (listed), 0 moved, 11 nets changed | whole run, goals |
+| ECO against release 1.1 ([frozen]: ports, pins, pin order, outline, clock tree, placement) | kept | | pass; 1 cell added, 1 removed (listed), 0 moved, 32 nets changed (the crossing's 11, the clock net, 20 neighbours) | whole run, goals |
 | a register access executed and answered once across resets | pass | | `access_once` passes on the RTL and both netlists, fails on the frozen RTL | testbench, gatesim, `make eco-test-frozen` |
-| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +8.3 ps | +42.2 ps | whole runs |
+| setup at SS, 5% OCV, 21 ps uncertainty | >= 0 | +8.3 ps | +40.0 ps | whole runs |
 | hold at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +6.7 ps | whole runs |
-| setup and hold across the hierarchy, every mode | >= 0 | | +6.2 / +8.0 ps, crossings +27.2 / +12.0 ps | `make flat-timing`, 15 sessions |
+| setup and hold across the hierarchy, every mode | >= 0 | | +6.2 / +8.0 ps, crossings +26.3 / +12.6 ps | `make flat-timing`, 15 sessions |
 | partition outputs' slew at SS, flat | <= 90% of 320 ps | | 72.5 ps | `make flat-timing` |
-| clock-pin slew, every mode and corner | <= 60 ps | 52.6 ps (SS) | 51.8 ps (SS) | `make clock-slew`, 27 runs |
+| clock-pin slew, every mode and corner, the sign-off runs' parasitics | <= 60 ps | 52.2 ps (SS) | 58.1 ps (SS) at `clkbuf_6_2_0_clk_core/A`; 52.3 (TT), 50.1 (FF) | `make clock-slew`, 27 runs |
 | router violations, antenna, wiring faults | 0 | 0, n/a, 0 | 0, n/a, 0 | whole runs, ECO stage |
 | DRC | no class beyond a stock block's | 0 | 3,870 of M4.W.3, all on the partitions' memory supply pins (tool: see below) | whole runs, `make drc-nested` |
 | slew, capacitance, fanout | Liberty's | pass | pass | whole runs |
@@ -30,7 +30,7 @@ The top after routing and the ECO of release 1.2, drawn whole: the four partitio
 | static drop of the top, each partition drawn at its landings | 1.4% | | 1.47% (VDD), 1.38% (VSS); spine 1.09%, 1.30%; over `u_part0` to `u_part3` 1.47, 1.42, 1.44, 1.44% (VDD) and 1.38, 1.36, 1.35, 1.33% (VSS) | `make ir-landings` |
 | drop shares with the 0.1% reserve | <= 2.4%, 3% at 1.25 times | | fail on the top's share; sum of the two worst places 2.16%; worst partition cell with the top around it 2.06%, 2.58% at 1.25 times | `make ir-share` |
 | power of the workload (BIST, all engines running) | | 118.7 mW (90.8 mW in memories) | 506.0 mW, partitions included | whole runs |
-| port registers from the mean clock at SS | <= 35.45 ps | 24.1 ps | 4.2 ps (clk_core) | whole runs |
+| port registers from the mean clock at SS | <= 35.45 ps | 24.1 ps | 3.9 ps (clk_core) | whole runs |
 | SLVT share of cells | <= 35% | 23.6% | 9.2% | `make vt-count` |
 | outline | 114.9 x 198.7 um, 336.5 x 406.1 um | 22,835 um2, 62.7% | 136,657 um2, 75.1% (partitions as macros) | whole runs |
 | histogram memories between the bump rows | outer column within the window | outer 28.08 to 171.84 um, inner 6.48 to 169.68 um (window 28.04 to 170.68 um) | | floorplan log, `make check-floorplan` |
@@ -43,7 +43,7 @@ The top after routing and the ECO of release 1.2, drawn whole: the four partitio
 | congestion decision to message | <= 16 cycles | 8 | | testbench `test=decision_latency` |
 | coverage, lines and branches | 90% | 98.5%, 99.1% | 98.3%, 97.1% | whole runs |
 | mutants caught (all, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | whole runs |
-| hand-off views read back | all | 27 views of both levels pass, the top's from the ECO | | `make handoff` on the release run's databases |
+| hand-off views read back | all | 27 views of both levels pass, the top's from the ECO of 1.2.1; the STIL step not run (no patterns in this build) | | `make handoff` |
 | scan stuck-at test coverage (specification's test target) | >= 99% each level and block | 85.68% (inputs at X) | 95.43% (own cells); block 86.11% | runs/atpg_01_scan_patterns.rst, commits 788c483 and 07d6c7b; the same patterns in the release run of 1.3 at commit 12e827a |
 | scan transition test coverage, clk_core, launch on capture | >= 90% each level and block | 10.96% (inputs at X) | 53.62%; block 12.54% | as above |
 | scan patterns, test time at 100 MHz shift | | 9,604 | 2,062; block 11,666, 58.8 ms, 1,572 Mbit | as above |
@@ -51,7 +51,13 @@ The top after routing and the ECO of release 1.2, drawn whole: the four partitio
 
 ## What is closed and what is open
 
-Work toward release 1.3 since release 1.2 (commit e822458), none of it changing a layout:
+Release 1.2.1 changes these since release 1.2 (commit e822458):
+
+- The SDC of every mode limits the slew on clock paths to 60 ps, which the sign-off command does not report. In release 1.2's top, with the sign-off command's parasitics, `clkbuf_6_2_0_clk_core/A` read 62.4 ps at SS in all five modes (func, shift, capture, mbist, tap), 58.2 ps at TT and 56.5 ps at FF. Its net, `clknet_5_1_0_clk_core`, joins a BUFx24 to two clock buffers 103 um south and north of it, and the north leg ran on M5. The ECO stage now takes each net of `ECO_CLOCK_NETS` (Makefile) off its wires and routes it again kept to `ECO_CLOCK_NET_LAYERS`, here M6 and M7, whose resistance a micron is about two thirds of M5's: 58.1 ps at SS, 52.3 ps at TT and 50.1 ps at FF at the top's worst clock pins. The router moved the wires of twenty neighbouring nets to make room; cells, places, fill, pins and the supply grid are release 1.2's, and the netlist is release 1.2's byte for byte (doc/integration.rst, *Release 1.2.1*; runs/eco_02_clock_net.rst).
+- `make clock-slew` reads, for each corner, the parasitics that each level's sign-off run extracted (`PARTITION_RUN`, `TOP_RUN`) in place of the router's, whose extraction cuts a long wire into many short segments and read 51.8 ps at that pin where the sign-off command's read 62.4 ps. It fails where a run is missing, lacks a corner or was made on another final DEF (tests/cases/clock_slew_inputs, in CI), and `make signoff` runs it after the sign-off runs.
+- The ECO's goals follow the new route: at most 32 nets changed against release 1.1, and setup at least +40.0 ps at SS, since the faster wire brings the clock of `clkbuf_6_2_0_clk_core`'s branch 2.2 ps earlier and the top's worst setup path, from `u_part2` into `u_aggregator.count_east[4][4]`, is captured there (+42.2 ps in release 1.2). Hold stays at +6.7 ps.
+
+Work toward release 1.3 since release 1.2, none of it changing a layout:
 
 - Review rows T1 (the memories have no test path, so the generator takes each macro as an X source whose inputs are unobserved and reports the faults lost there by memory and by class) and T2 (one clock a capture: stuck-at patterns pulse `clk_core`, `clk_ring` or `tck` alone, launch-on-capture patterns pulse `clk_core` twice at 709 ps), with the test notes' scan table, the plan's mode table and the capture constraints' comments corrected (doc/design_review.rst, doc/test.rst *Scan patterns*).
 - The project's own scan test pattern generator (scripts/atpg/): the final netlists with the kit's Liberty, chains traced and held to the flow's reports, stuck-at and transition faults collapsed by equivalence, random patterns with bit-parallel fault simulation, SAT (python-sat) on each fault left, compaction. It matches six small circuits whose every fault class was worked out by hand, and a planted wrong class fails (`make atpg-cases`, in CI).
@@ -59,7 +65,7 @@ Work toward release 1.3 since release 1.2 (commit e822458), none of it changing 
 - `make atpg-check`: a sample of each set shifted through the real chains in Icarus and 100 drawn faults a level forced, in one group whose fan-out cones are disjoint (the check fails with fewer than 100, or fewer than 50 detected or 50 others), with its hand case in CI. The partition's first 32 patterns also run at the top in all four copies. `--injected-only` splits a sample's check into a good-machine run and an injection run.
 - `make signoff` runs each level's generator and then its gate-level check in the background beside the sign-off runs, then the partition's set at the top, the hand cases and the targets. The side-by-side makes write their content stamps and the generator's engine each to a file of their own, so they no longer race (the first release attempt failed on that).
 
-CI passes on a clean clone of commit acc318a (`ci: 17 passed, 0 failed`, 20 minutes, with the flow checks' end lines and their failing cases), as it did on commits 12e827a (38 minutes) and 572c41f (52 minutes beside the release run's checks); the later commits change only doc/ and this README.
+CI passes on a clean clone of commit 35d235b (`ci: 17 passed, 0 failed`, 48 minutes beside the sign-off runs, with the clock-slew check's failing cases), as it did on commits acc318a (20 minutes), 12e827a and 572c41f.
 
 Open for release 1.3 (signoff/pending):
 
@@ -81,16 +87,17 @@ Closed:
 - RTL of both levels at full size, frozen at commit 0a47c93, with the crossing's fix of release 1.2 as a patch (eco/cmu_reg_crossing.patch).
 - Self-checking testbench with a reference model: twelve runs, all passing on the patched RTL and on both netlists of each level (gatesim), including a 10,000-cycle all-port phase, BIST with injected memory faults, and `access_once`.
 - Flow from synthesis to routed GDS at both levels, as for release 1.1, and the ECO stage on the top's final database. CI holds each routed level to its flow checks (`make check-partition`, `make check-top`), which pass only when the router session exited with 0, its report ends in the end line written after the last verdict, and no verdict is FAIL (scripts/flow_checks.sh); a report cut after its first verdicts, an empty report, a FAIL verdict, a failed session and a missing report fail (tests/cases/flow_checks_*, in CI).
-- The partition, signed off: SIGNOFF PASS in the release run of 1.2, and its release run passes.
-- The ECO of the top: its whole run is OPEN on the sign-off command's DRC fault alone, with its [frozen] check and every goal passing (runs/eco_01_register_crossing.rst).
+- The partition, signed off: SIGNOFF PASS in the release run of 1.2 and in the whole run of release 1.2.1's build, and its release run passes in both.
+- The ECO of the top: its whole run is OPEN on the sign-off command's DRC fault alone, with its [frozen] check and every goal passing (runs/eco_01_register_crossing.rst for release 1.2, runs/eco_02_clock_net.rst for 1.2.1).
 - Hand-off views (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, the top's from the ECO, each read back by `scripts/check_views.py`.
-- The project's own checks on the ECO's top pass: flat timing in every mode and corner, clock-pin slew, scan shift through all 72 chains, the four-state reset check, equivalence, the floorplan and scan check, the nested DRC and the Vt count. The drop shares fail on the top's share alone (below).
+- The project's own checks on the ECO's top pass: flat timing in every mode and corner, clock-pin slew with the sign-off runs' parasitics (58.1 ps at SS against 60 ps, at `clkbuf_6_2_0_clk_core/A` in every mode), scan shift through all 72 chains, the four-state reset check, equivalence, the floorplan and scan check, the nested DRC and the Vt count. The drop shares fail on the top's share alone (below).
 
 Open (each has a row in signoff/pending, or is listed here):
 
-- The top's drop share, unchanged by the ECO. With each partition drawing at each landing the current that its own run puts through it, the top reads 1.47% on VDD (over `u_part0`, above the inner histogram column's south end, and 1.42% to 1.44% over the outer column on the other copies) and 1.38% on VSS, against 1.4%. The sum of both levels' worst places with the reserve is 2.16% against 2.4%, and the worst partition cell with the top around it 2.06% with the reserve (2.58% at 1.25 times, against 3%). The sign-off command's own analysis joins every supply pin of a partition to one node and reads 0.94%.
-- The top's DRC sample has 3,870 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d in the release run of 1.2, the second release run of 1.3 and alone on the ECO's top rebuilt from a clean checkout of commit acc318a, same result), and `make drc-nested` stands in.
-- The ECO's goal on timing holds release 1.1's worst setup and hold, but not every path alone: a one-off per-endpoint comparison found endpoints outside the fan-out of the rerouted nets up to 0.9 ps worse in setup (76.7 ps or more left) and 0.2 ps in hold (12.1 ps or more left), most likely from the new wires' coupling (runs/eco_01_register_crossing.rst).
+- The top's drop share, unchanged by the ECOs. With each partition drawing at each landing the current that its own run puts through it, the top reads 1.47% on VDD (over `u_part0`, above the inner histogram column's south end, and 1.42% to 1.44% over the outer column on the other copies) and 1.38% on VSS, against 1.4%. The sum of both levels' worst places with the reserve is 2.16% against 2.4%, and the worst partition cell with the top around it 2.06% with the reserve (2.58% at 1.25 times, against 3%). The sign-off command's own analysis joins every supply pin of a partition to one node and reads 0.94%.
+- The top's DRC sample has 3,870 markers of M4.W.3, all on the supply pins of the memories inside the partitions, which the top's DRC leaves empty. This is listed as a fault of the sign-off command (run again with signoff 1.6d in the release run of 1.2, the second release run of 1.3, alone on the ECO's top rebuilt from a clean checkout of commit acc318a, and in the whole and release runs of 1.2.1, same result), and `make drc-nested` stands in.
+- The clock-pin slew of the top leaves 1.9 ps to the limit at SS. Flat timing (`make flat-timing`) and the hand-off SPEF take the router's extraction, which reads less slew at the far end of a long wire than the sign-off command's (51.8 against 62.4 ps at `clkbuf_6_2_0_clk_core/A` on release 1.2's top), so a slew or delay that sits near a limit there may read worse in sign-off's extraction.
+- The ECO's goal on timing holds the worst setup and hold, but not every path alone: for release 1.2, a one-off per-endpoint comparison against release 1.1 (not repeated for 1.2.1) found endpoints outside the fan-out of the rerouted nets up to 0.9 ps worse in setup (76.7 ps or more left) and 0.2 ps in hold (12.1 ps or more left), most likely from the new wires' coupling (runs/eco_01_register_crossing.rst).
 - `access_once` tells two executions from one by the answer time at the pins, one ring cycle apart for a partition access, because the bench may not reach inside the design. A second execution of the cut access itself can't be seen at the pins.
 - The twelve testbench runs took 50.5 s together when timed one after the other on the loaded machine (48.0 s without `access_once`), above the 40 s that the sign-off command advises for all runs; its bench check passed.
 - Three surviving mutants of the top change no pin (doc/test.rst, *Mutants*); the bars pass with them.
@@ -103,7 +110,7 @@ make route        # partition, its views, then the top, to routed DEF, ODB and G
 make pictures reports
 make handoff      # hand-off views in build/handoff, read back
 make ci           # the test command: what CI runs (see .ci/run)
-make eco          # release 1.2's patches applied to a copy, and the ECO on the top's final database
+make eco          # release 1.2's patches applied to a copy, and the ECO on the top's final database, with release 1.2.1's clock net
 make eco-test-frozen   # the new test against the frozen RTL, which must fail it
 make signoff      # every level from the sources to GDS and the ECO, the sign-off command on the partition and the ECO's top, and the own checks on the ECO's top, the scan patterns and their checks
 make atpg         # scan test patterns of both levels from the final netlists, in build/atpg
@@ -112,7 +119,7 @@ make atpg-check   # a sample of each set and the drawn faults in gate-level simu
 make atpg-cases   # the generator against its hand-classed small circuits
 ```
 
-Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD (its timer, and its drop solver for `make ir-landings`), g++ and the Python package python-sat 1.9.dev27 (which .ci/run installs) for the scan pattern generator, and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu_eco.toml` for the top of release 1.2 (`signoff/genil_cmu.toml` signs off release 1.1's top). Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures. Its drop analysis of the top joins every supply pin of a partition to one node, so `make ir-landings` analyses the top again with each partition drawing at each landing the current of its own run, by the same solver.
+Results go to `build/` (a plain folder, or a link to a cache folder, never committed). A stage is redone only when the content of its inputs changes. The tools are the installed synthesis tool, router, simulator and equivalence checker (tools/README.rst names them, their versions and which runs each step), Verilator, Icarus Verilog, KLayout, OpenROAD (its timer, and its drop solver for `make ir-landings`), g++ and the Python package python-sat 1.9.dev27 (which .ci/run installs) for the scan pattern generator, and the sign-off command `signoff`, whose verdict is the project's sign-off: `signoff run signoff/cmu_partition.toml`, then `signoff run signoff/genil_cmu_eco.toml` for the top of releases 1.2 and 1.2.1 (`signoff/genil_cmu.toml` signs off release 1.1's top). Where the command can't serve the design, the pending row's reason starts with 'tool:' and an own check stands in: the top's DRC fills only the top's own memories with their LEF pins, and `make drc-nested` holds every M4.W.3 marker that this leaves to a memory supply pin inside a partition. The command also does not report clock-path slew, which `make clock-slew` measures on the parasitics that each level's sign-off run extracted, for each corner. Its drop analysis of the top joins every supply pin of a partition to one node, so `make ir-landings` analyses the top again with each partition drawing at each landing the current of its own run, by the same solver.
 
 ## Layout of the repository
 
