@@ -138,3 +138,5 @@ identical to that of the rebuild of commit 7868ebe), and the ECO stage ran at co
   (``make atpg``) were not generated in this build folder.
 - CI on a clean clone of commit 35d235b: ``ci: 17 passed, 0 failed``, 48 minutes beside the
   sign-off runs.
+- CI on a clean clone of commit 59d01a9, in the session of 2026-12-29: ``ci: 17 passed, 0
+  failed``, 47 minutes beside the nested DRC and drop-share checks.

@@ -65,7 +65,7 @@ Work toward release 1.3 since release 1.2, none of it changing a layout:
 - `make atpg-check`: a sample of each set shifted through the real chains in Icarus and 100 drawn faults a level forced, in one group whose fan-out cones are disjoint (the check fails with fewer than 100, or fewer than 50 detected or 50 others), with its hand case in CI. The partition's first 32 patterns also run at the top in all four copies. `--injected-only` splits a sample's check into a good-machine run and an injection run.
 - `make signoff` runs each level's generator and then its gate-level check in the background beside the sign-off runs, then the partition's set at the top, the hand cases and the targets. The side-by-side makes write their content stamps and the generator's engine each to a file of their own, so they no longer race (the first release attempt failed on that).
 
-CI passes on a clean clone of commit 35d235b (`ci: 17 passed, 0 failed`, 48 minutes beside the sign-off runs, with the clock-slew check's failing cases), as it did on commits acc318a (20 minutes), 12e827a and 572c41f.
+CI passes on a clean clone of commit 59d01a9 (`ci: 17 passed, 0 failed`, 47 minutes beside the project's own checks, with the clock-slew check's failing cases), as it did on commits 35d235b (48 minutes), acc318a (20 minutes), 12e827a and 572c41f; the later commits change only doc/, runs/ and this README.
 
 Open for release 1.3 (signoff/pending):
 
